@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// scu_sram.sv : 256x128 single-port SRAM wrapper
+// ----------------------------------------------------------------------------
+
+module scu_sram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
