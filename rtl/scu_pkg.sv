@@ -27,8 +27,8 @@ package scu_pkg;
   // Latencies (cycles)
   // --------------------------------------------------------------------------
   localparam int MONTMUL_LATENCY      = 5;  // operands in cycle t, result in cycle t+5
-  localparam int LANE_R1_WR_LATENCY   = 2;  // round-1 pair registered at edge e, low write beat from edge e+2
-  localparam int LANE_FOLD_WR_LATENCY = 9;  // high word of a group registered at edge e, low write beat from edge e+9
+  localparam int LANE_R1_WR_LATENCY   = 1;  // round-1 pair registered at edge e, low write beat from edge e+1
+  localparam int LANE_FOLD_WR_LATENCY = 6;  // high word of a group registered at edge e, low write beat from edge e+6
 
   // --------------------------------------------------------------------------
   // Pass kinds on the command chain
