@@ -196,10 +196,12 @@ pacing and are not part of the bit-exact result.
 ----------------
 
 The AHB-Lite slave decodes haddr[11:0]. A transfer is taken when hsel, hready
-and htrans[1] are high. OKAY transfers complete with no wait state. A
-transfer is answered with the two-cycle ERROR response (hresp high with
-hreadyout low, then hresp high with hreadyout high) in these cases, and has
-no effect:
+and htrans[1] are high. OKAY transfers complete with no wait state, except
+writes to NUM_VARS, which take exactly one wait state (hreadyout low, hresp
+low) because the written value is checked in the data phase. A transfer is
+answered with the two-cycle ERROR response (hresp high with hreadyout low,
+then hresp high with hreadyout high) in the following cases, and has no
+effect. For a write to NUM_VARS the ERROR response follows its wait state.
 
 - hsize other than word (3'b010), or haddr[1:0] not zero
 - an address that no register decodes
@@ -272,12 +274,18 @@ including NUM_VARS, the seeds, IRQ_STATUS and IRQ_ENABLE. A running instance
 continues with the n and seeds that it copied at its start, and its result
 beats leave as usual. After the reset the fabric side takes STATUS.BUSY from
 the core's busy level, and does not set IRQ_STATUS.DONE for that instance,
-since this fabric side did not start it. While fabric_rst_n is low the slave
-performs no transfer, with hreadyout high and hresp OKAY.
+since this fabric side did not start it. While fabric_rst_n is low, and
+until the second rising edge of fabric_clk after it rises, the slave
+performs no transfer, with hreadyout high and hresp OKAY. The fabric reset
+ends at that second edge, so the first transfer that the slave performs is
+one whose address phase is sampled at the third rising edge of fabric_clk
+after fabric_rst_n rises, or later. STATUS.BUSY is valid from that edge.
 
 Neither reset alone starts an instance. The core ignores the start toggle
 while either reset is asserted and for 3 core_clk cycles after its
-synchronized release, and takes the toggle's value as its new reference.
+synchronized release, and takes the toggle's value as its new reference. A
+change of the toggle that reaches the core while an instance runs is
+ignored.
 
 6.4 Both resets
 ---------------

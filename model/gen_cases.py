@@ -64,6 +64,7 @@ SYSTEM_CASES = [
     ("back2back_a",  5, 500,      random_table,  None),
     ("back2back_b",  3, 300,      random_table,  None),
     ("small_seed",   4, 400,      random_table,  [0xFFFFFFFF] * 8),
+    ("reset_values", 12, 1201,     random_table,  [0] * 8),
 ]
 
 

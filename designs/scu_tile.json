@@ -1,0 +1,73 @@
+{
+  "top": "scu_tile",
+  "files": [
+    "rtl/scu_pkg.sv",
+    "rtl/scu_clock_gate.sv",
+    "rtl/scu_montmul.sv",
+    "rtl/scu_lane.sv",
+    "rtl/scu_chain.sv",
+    "rtl/scu_feedthrough.sv",
+    "rtl/scu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "scu_tb",
+    "files": [
+      "rtl/scu_sync.sv",
+      "rtl/scu_sram.sv",
+      "rtl/scu_sponge.sv",
+      "rtl/scu_challenge.sv",
+      "rtl/scu_join.sv",
+      "rtl/scu_feeder.sv",
+      "rtl/scu_sequencer.sv",
+      "rtl/scu_ingress.sv",
+      "rtl/scu_egress.sv",
+      "rtl/scu_ahb.sv",
+      "rtl/scu_cdc.sv",
+      "rtl/scu.sv",
+      "tb/scu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=all_n",
+      "+test=backpressure",
+      "+test=extreme",
+      "+test=short_tables",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=reset_min",
+      "+test=reset_release"
+    ],
+    "instance": "dut.u_tile_r0c0"
+  },
+  "spec": "doc/microarchitecture.rst",
+  "model": "model/scu_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
