@@ -62,9 +62,16 @@
   },
   "spec": "doc/microarchitecture.rst",
   "model": "model/scu_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/tile/scu_tile_func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -34,11 +34,15 @@ module scu_chain
 
   localparam logic [30:0] PRIME = MODULUS[30:0];
 
+  // The accumulator is stable before sum_i arrives, so acc - p is formed off
+  // the hop path and sum_i meets two adders side by side, not in series.
   function automatic logic [30:0] mod_add(input logic [30:0] x, input logic [30:0] y);
+    logic [32:0] y_minus_p;
     logic [32:0] sum;
     logic [32:0] reduced;
-    sum     = {2'b00, x} + {2'b00, y};
-    reduced = {2'b00, x} + {2'b00, y} - {2'b00, PRIME};
+    y_minus_p = {2'b00, y} - {2'b00, PRIME};
+    sum       = {2'b00, x} + {2'b00, y};
+    reduced   = {2'b00, x} + y_minus_p;
     return reduced[32] ? sum[30:0] : reduced[30:0];
   endfunction
 

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# load.tcl : OpenROAD session setup shared by every stage
+# ----------------------------------------------------------------------------
+
+source flow/common/kit.tcl
+source $::env(LEVEL_DIR)/design.tcl
+source $::env(LEVEL_DIR)/settings.tcl
+
+set build_dir   $::env(BUILD_DIR)
+set report_dir  $build_dir/reports
+file mkdir $report_dir
+
+set_thread_count $::env(THREADS)
+source $kit_dir/liberty_suppressions.tcl
+
+proc read_physical_views {} {
+  global vt_list macro_lefs
+  read_lef [kit_tech_lef]
+  foreach lef [concat [kit_cell_lefs $vt_list] $macro_lefs] {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {corner} {
+  global vt_list macro_liberty
+  foreach lib [concat [kit_liberty_files $corner $vt_list] $macro_liberty($corner)] {
+    read_liberty $lib
+  }
+}
+
+proc read_checkpoint {name} {
+  global build_dir
+  read_db $build_dir/$name.odb
+}
+
+proc apply_cell_rules {} {
+  global kit_dont_use kit_dir
+  set_dont_use $kit_dont_use
+  source $kit_dir/setRC.tcl
+}
+
+proc write_checkpoint {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# place.tcl : global placement and electrical repair
+# ----------------------------------------------------------------------------
+
+source flow/common/load.tcl
+source flow/common/report.tcl
+
+read_timing_views ss
+read_checkpoint pdn
+tee -file $report_dir/place_sdc.rpt [list read_sdc $sdc_func]
+apply_cell_rules
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_routing_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2 [lindex $vt_list 0]]
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_checkpoint place
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_timing_summary place
+report_cells place
+report_physical_checks place
+check_setup -verbose > $report_dir/place_constraints.rpt
