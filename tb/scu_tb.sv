@@ -39,6 +39,7 @@ module scu_tb;
   typedef enum int {GAP_NONE, GAP_RANDOM, GAP_ODD, GAP_EVEN, GAP_ALL, GAP_LONG} gap_mode_t;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
   typedef enum int {CHECK_NONE, CHECK_OKAY, CHECK_ERROR, CHECK_READ} check_t;
+  typedef enum int {ACCESS_PERFORMED, ACCESS_SKIPPED, ACCESS_UNSURE} access_t;
 
   typedef enum int {
     OP_POWER_UP,
@@ -68,6 +69,7 @@ module scu_tb;
   typedef struct {
     logic [31:0] rdata;
     bit          error;
+    access_t     access;
   } ahb_response_t;
 
   // --------------------------------------------------------------------------
@@ -135,10 +137,13 @@ module scu_tb;
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
-  real    core_period_ns   = 1.0;
-  real    reset_min_ns     = 16.0;
-  real    fabric_rise_time = -1.0;
-  longint core_cycle       = 0;
+  real    core_period_ns       = 1.0;
+  real    reset_min_ns         = 16.0;
+  real    fabric_rise_time     = -1.0;
+  longint core_cycle           = 0;
+  int     fabric_reset_edges   = 0;
+  int     fabric_release_edges = 0;
+  real    fabric_release_time  = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -154,6 +159,15 @@ module scu_tb;
   initial begin
     #(FABRIC_PHASE_NS);
     forever begin
+      // Reset edge counts as a fabric_clk register sees them
+      if (!fabric_rst_n) begin
+        fabric_reset_edges++;
+        fabric_release_edges = 0;
+      end else begin
+        fabric_reset_edges = 0;
+        if (fabric_release_edges < 1000)
+          fabric_release_edges++;
+      end
       fabric_rise_time = $realtime;
       fabric_clk = 1'b1;
       #(FABRIC_PERIOD_NS / 2.0);
@@ -164,6 +178,13 @@ module scu_tb;
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
+
+  function automatic real core_phase(input real time_ns);
+    real since_rise;
+
+    since_rise = time_ns - core_period_ns / 2.0;
+    return since_rise - core_period_ns * $floor(since_rise / core_period_ns);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Verdict
@@ -266,7 +287,6 @@ module scu_tb;
   bit irq_enable_shadow  = 1'b0;
   int irq_grace          = 0;
   int core_reset_edges   = 0;
-  int fabric_reset_edges = 0;
 
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
@@ -285,8 +305,16 @@ module scu_tb;
     irq_grace         = FABRIC_RESET_SETTLE + 2;
   endtask
 
+  // A release on a fabric_clk edge leaves the end of the reset open by one
+  // edge, so it is moved 0.1 ns later
   task automatic fabric_reset_release();
+    real since_edge;
+
+    since_edge = $realtime - fabric_rise_time;
+    if (since_edge < 0.05 || since_edge > FABRIC_PERIOD_NS - 0.05)
+      #(0.1);
     fabric_rst_n = 1'b1;
+    fabric_release_time = $realtime;
   endtask
 
   // --------------------------------------------------------------------------
@@ -453,10 +481,6 @@ module scu_tb;
   always @(posedge fabric_clk) begin : fabric_monitor
     bit settle;
 
-    if (!fabric_rst_n)
-      fabric_reset_edges++;
-    else
-      fabric_reset_edges = 0;
     settle = !fabric_rst_n && fabric_reset_edges <= FABRIC_RESET_SETTLE;
     if (irq_grace > 0)
       irq_grace--;
@@ -542,20 +566,20 @@ module scu_tb;
     return count;
   endfunction
 
-  // A write right after a fabric reset may be refused with ERROR, but one
-  // answered OKAY must take effect, and a read answered OKAY must return the
-  // register
-  task automatic expect_performed(input int write_index, input int read_index, input logic [31:0] written,
-                                  input logic [31:0] reset_value, input string what);
-    logic [31:0] expected;
+  function automatic string access_name(input access_t access);
+    case (access)
+      ACCESS_PERFORMED: return "performed";
+      ACCESS_SKIPPED:   return "not performed";
+      default:          return "in the reset's settling edges";
+    endcase
+  endfunction
 
-    expected = ahb_results[write_index].error ? reset_value : written;
-    if (!ahb_results[read_index].error && ahb_results[read_index].rdata !== expected)
-      fail($sformatf("%s: write answered %s, then read 0x%08x, expected 0x%08x", what,
-                     response_name(ahb_results[write_index].error), ahb_results[read_index].rdata, expected));
-    $display("FIRST %s: write %s, read %s", what, response_name(ahb_results[write_index].error),
-             response_name(ahb_results[read_index].error));
-  endtask
+  // Guards the bench's own placement of address phases around a reset
+  function automatic void expect_access(input int index, input access_t expected, input string what);
+    if (ahb_results[index].access != expected)
+      fail($sformatf("%s: transfer %0d is %s, the bench placed it to be %s", what, index,
+                     access_name(ahb_results[index].access), access_name(expected)));
+  endfunction
 
   task automatic ahb_execute(input string note = "");
     ahb_note = note;
@@ -595,7 +619,7 @@ module scu_tb;
   // Keeps the bench's view of IRQ_ENABLE and of a pending DONE in step, and
   // arms the scoreboard when START is taken
   function automatic void note_write(input logic [11:0] addr, input logic [31:0] data, input bit error);
-    if (error || !fabric_rst_n)
+    if (error)
       return;
     if (addr == ADDR_CONTROL && data[0])
       arm_case();
@@ -619,6 +643,11 @@ module scu_tb;
       where = $sformatf("transfer %0d, read of 0x%03x", index, request.addr);
     if (ahb_note != "")
       where = {ahb_note, ", ", where};
+    if (response.access == ACCESS_SKIPPED) begin
+      if (response.error)
+        fail({where, ": answered ERROR in the fabric reset, where no transfer is performed"});
+      return;
+    end
     case (request.check)
       CHECK_OKAY, CHECK_READ:
         if (response.error)
@@ -636,6 +665,30 @@ module scu_tb;
 
   function automatic bit ahb_relaxed();
     return !fabric_rst_n && fabric_reset_edges <= FABRIC_RESET_SETTLE;
+  endfunction
+
+  // The fabric reset ends at the second fabric_clk edge after its release.
+  // Address phases sampled before then are not performed.
+  function automatic access_t access_at_edge();
+    if (ahb_relaxed())
+      return ACCESS_UNSURE;
+    if (!fabric_rst_n || fabric_release_edges < 3)
+      return ACCESS_SKIPPED;
+    return ACCESS_PERFORMED;
+  endfunction
+
+  // A performed word write to NUM_VARS takes exactly one wait state. Before
+  // an ERROR for hsize or alignment at that address it may take one or none.
+  function automatic int wait_states_min(input ahb_request_t request, input access_t access);
+    if (access == ACCESS_PERFORMED && request.write && request.addr == ADDR_NUM_VARS && request.size == HSIZE_WORD)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic int wait_states_max(input ahb_request_t request, input access_t access);
+    if (access == ACCESS_PERFORMED && request.write && request.addr[11:2] == ADDR_NUM_VARS[11:2])
+      return 1;
+    return 0;
   endfunction
 
   task automatic ahb_drive_address(input int index);
@@ -669,6 +722,11 @@ module scu_tb;
     int            data_slot;
     int            done;
     int            waits;
+    int            wait_states;
+    int            min_waits;
+    int            max_waits;
+    access_t       data_access;
+    bit            strict;
     int            cycles;
     int            drive_index;
     bit            drive_address;
@@ -688,10 +746,14 @@ module scu_tb;
       data_slot    = -1;
       done         = 0;
       waits        = 0;
+      wait_states  = 0;
+      min_waits    = 0;
+      max_waits    = 0;
+      data_access  = ACCESS_PERFORMED;
       cycles       = 0;
       error_first  = 1'b0;
       ahb_results  = {};
-      response     = '{rdata: '0, error: 1'b0};
+      response     = '{rdata: '0, error: 1'b0, access: ACCESS_UNSURE};
       for (int i = 0; i < total; i++)
         ahb_results.push_back(response);
 
@@ -715,40 +777,56 @@ module scu_tb;
         // Data phase
         if (data_slot >= 0) begin
           request = ahb_queue[data_slot];
+          if (ahb_relaxed())
+            data_access = ACCESS_UNSURE;
+          strict = data_access != ACCESS_UNSURE;
           if (request.select && request.trans[1]) begin
             if (!hreadyout && !hresp) begin
-              if (!ahb_relaxed())
-                fail($sformatf("%s: wait state on a transfer to 0x%03x (hwrite %0d)", ahb_note, request.addr,
-                               request.write));
+              wait_states++;
+              if (strict && error_first)
+                fail($sformatf("%s: ERROR response to 0x%03x (hwrite %0d) has a wait state between its cycles",
+                               ahb_note, request.addr, request.write));
+              else if (strict && wait_states > max_waits)
+                fail($sformatf("%s: %0d wait states on a transfer to 0x%03x (hwrite %0d, %s), at most %0d allowed",
+                               ahb_note, wait_states, request.addr, request.write, access_name(data_access),
+                               max_waits));
             end else if (!hreadyout) begin
-              if (!ahb_relaxed() && error_first)
+              if (strict && error_first)
                 fail($sformatf("ERROR response to 0x%03x holds hreadyout low for more than one cycle", request.addr));
+              if (strict && !error_first && wait_states < min_waits)
+                fail($sformatf("%s: ERROR response to 0x%03x (hwrite %0d) without its wait state", ahb_note,
+                               request.addr, request.write));
               error_first = 1'b1;
               if (ahb_cancel_on_error && address_slot >= 0) begin
                 issue = address_slot;
                 address_slot = -1;
               end
             end else begin
-              if (!ahb_relaxed() && hresp && !error_first)
+              if (strict && hresp && !error_first)
                 fail($sformatf("one-cycle ERROR response to 0x%03x", request.addr));
-              if (!ahb_relaxed() && !hresp && error_first)
+              if (strict && !hresp && error_first)
                 fail($sformatf("ERROR response to 0x%03x lacks its second cycle", request.addr));
+              if (strict && !hresp && wait_states < min_waits)
+                fail($sformatf("%s: OKAY to 0x%03x (hwrite %0d) after %0d wait states, expected exactly %0d",
+                               ahb_note, request.addr, request.write, wait_states, min_waits));
               response.rdata = hrdata;
               response.error = hresp;
+              response.access = data_access;
               ahb_results[data_slot] = response;
               completed = 1'b1;
-              if (!ahb_relaxed())
+              if (strict)
                 check_response(data_slot, request, response);
-              if (request.write && request.size == HSIZE_WORD)
+              if (data_access == ACCESS_PERFORMED && request.write && request.size == HSIZE_WORD)
                 note_write(request.addr, request.wdata, hresp);
             end
           end else begin
-            if (!ahb_relaxed() && (!hreadyout || hresp))
+            if (strict && (!hreadyout || hresp))
               fail($sformatf("slave drives hreadyout=%0d hresp=%0d in a data phase that is not its own",
                              hreadyout, hresp));
             if (sampled_ready) begin
               response.rdata = '0;
               response.error = 1'b0;
+              response.access = data_access;
               ahb_results[data_slot] = response;
               completed = 1'b1;
             end else begin
@@ -768,6 +846,10 @@ module scu_tb;
         if (sampled_ready && address_slot >= 0) begin
           data_slot = address_slot;
           address_slot = -1;
+          data_access = access_at_edge();
+          wait_states = 0;
+          min_waits = wait_states_min(ahb_queue[data_slot], data_access);
+          max_waits = wait_states_max(ahb_queue[data_slot], data_access);
           waits = ahb_queue[data_slot].select ? 0 : ahb_queue[data_slot].foreign_waits;
           drive_data = 1'b1;
           next_hwdata = ahb_queue[data_slot].wdata;
@@ -1513,12 +1595,22 @@ module scu_tb;
     fabric_reset_assert();
     transfers_in_fabric_reset();
     fabric_cycles(12);
+
+    // Address phases at the first two edges after the release are not
+    // performed. START at the third edge meets the running instance.
+    push_write(ADDR_NUM_VARS, 32'h5);
+    push_write(ADDR_CONTROL, 32'h1);
     push_write(ADDR_CONTROL, 32'h1, 1'b1);
-    push_read_any(ADDR_NUM_VARS);
-    release_before_queue(1'b0, 1'b1, 0.9, 0, "START in the first fabric cycle after a fabric reset, busy");
-    expect_performed(0, 1, 32'hC, 32'hC, "NUM_VARS read after a fabric reset");
+    push_read(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY);
+    push_read(ADDR_NUM_VARS, 32'hC);
+    push_read(ADDR_IRQ_ENABLE, 32'h0);
+    release_before_queue(1'b0, 1'b1, 0.9, 0, "START at the third fabric edge after a fabric reset, busy");
+    expect_access(0, ACCESS_SKIPPED, "fabric reset in round 1");
+    expect_access(1, ACCESS_SKIPPED, "fabric reset in round 1");
+    expect_access(2, ACCESS_PERFORMED, "fabric reset in round 1");
+    $display("FIRST START at the third fabric edge after a fabric reset, busy: %s",
+             response_name(ahb_results[2].error));
     do_fabric_reset_values();
-    do_wait_status(STATUS_BUSY, STATUS_BUSY, 4, "BUSY taken from the core after a fabric reset");
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
     start_case(1'b1);
     do_wait_done();
@@ -1526,17 +1618,50 @@ module scu_tb;
     do_check_done(1'b0);
     do_run("back2back_a");
 
-    // Reset while idle, then NUM_VARS in the first fabric cycle after it
+    // Reset in a later pass: STATUS.BUSY is valid at the third edge
+    do_load("n08");
+    do_configure();
+    start_case();
+    wait_dout(3);
+    #(0.29);
+    fabric_reset_assert();
+    fabric_cycles(10);
+    push_read_any(ADDR_STATUS);
+    push_read_any(ADDR_STATUS);
+    push_read(ADDR_STATUS, STATUS_BUSY, STATUS_ALL);
+    push_write(ADDR_CONTROL, 32'h1, 1'b1);
+    push_write(ADDR_NUM_VARS, 32'h3, 1'b1);
+    push_read(ADDR_NUM_VARS, 32'hC);
+    release_before_queue(1'b0, 1'b1, 1.7, 0, "STATUS at the third fabric edge after a fabric reset, busy");
+    expect_access(1, ACCESS_SKIPPED, "fabric reset in a later pass");
+    expect_access(2, ACCESS_PERFORMED, "fabric reset in a later pass");
+    do_wait_done();
+    do_wait_idle("idle after the running instance");
+    do_check_done(1'b0);
+
+    // Reset while idle: only the NUM_VARS write at the third edge counts
     do_load("small_seed");
     #(0.41);
     fabric_reset_assert();
     fabric_cycles(10);
-    push_request(1'b1, ADDR_NUM_VARS, case_cfg[0], CHECK_NONE);
-    push_read_any(ADDR_NUM_VARS);
-    release_before_queue(1'b0, 1'b1, 1.3, 0, "NUM_VARS in the first fabric cycle after a fabric reset");
-    expect_performed(0, 1, case_cfg[0], 32'hC, "NUM_VARS write in the first fabric cycle after a fabric reset");
-    reg_write(ADDR_IRQ_ENABLE, 32'h1);
-    do_run("small_seed");
+    push_write(ADDR_IRQ_ENABLE, 32'h1);
+    push_write(ADDR_SEED0, ALL_BITS);
+    push_write(ADDR_NUM_VARS, case_cfg[0]);
+    push_read(ADDR_NUM_VARS, case_cfg[0]);
+    push_read(ADDR_SEED0, 32'h0);
+    push_read(ADDR_IRQ_ENABLE, 32'h0);
+    push_read(ADDR_STATUS, 32'h0);
+    release_before_queue(1'b0, 1'b1, 1.3, 0, "NUM_VARS at the third fabric edge after a fabric reset");
+    expect_access(1, ACCESS_SKIPPED, "fabric reset while idle");
+    expect_access(2, ACCESS_PERFORMED, "fabric reset while idle");
+    for (int i = 0; i < 8; i++)
+      push_write(ADDR_SEED0 + 12'(4 * i), case_seed(i));
+    push_write(ADDR_IRQ_ENABLE, 32'h1);
+    ahb_execute("small_seed seeds");
+    start_case();
+    do_wait_done();
+    do_check_done(1'b1);
+    do_wait_idle("idle after the instance");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1563,16 +1688,17 @@ module scu_tb;
         #(23.3);
         fabric_reset_assert();
         core_reset_assert();
-        #(30.0);
-        core_reset_release();
-        fabric_reset_release();
       end
     join
+
+    // The first read that is performed returns the reset value
+    push_write(ADDR_NUM_VARS, 32'h2);
     push_read_any(ADDR_NUM_VARS);
-    push_read_any(ADDR_NUM_VARS);
-    ahb_execute("right after both resets");
-    expect_performed(0, 0, 32'hC, 32'hC, "NUM_VARS read right after both resets");
-    expect_performed(1, 1, 32'hC, 32'hC, "NUM_VARS read right after both resets");
+    push_read(ADDR_NUM_VARS, 32'hC);
+    push_read(ADDR_STATUS, 32'h0, STATUS_BUSY);
+    release_before_queue(1'b1, 1'b1, 0.6, 0, "third fabric edge after both resets");
+    expect_access(1, ACCESS_SKIPPED, "both resets in round 1");
+    expect_access(2, ACCESS_PERFORMED, "both resets in round 1");
     do_recover("after both resets in round 1");
     do_fabric_reset_values();
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -1747,29 +1873,31 @@ module scu_tb;
   // --------------------------------------------------------------------------
   // Test: reset_release
   // --------------------------------------------------------------------------
-  // START with the reset values of NUM_VARS and the seeds, sampled in the
-  // first or second fabric cycle after the fabric reset is released at
-  // successive core_clk phases. START is taken or answered with ERROR, and a
-  // START that is taken runs its instance.
+  // START in every fabric cycle from the release of a fabric reset on, with
+  // the release swept over the core_clk phase. The STARTs at the first two
+  // edges are not performed, the one at the third edge starts an instance
+  // with the reset values of NUM_VARS and the seeds, and the next is ERROR.
   task automatic test_reset_release();
-    real lead;
-    int  skip;
+    real release_ns;
 
     do_power_up();
     do_load("reset_values");
     for (int step = 0; step < 6; step++) begin
-      lead = 0.15 + 0.6 * step;
-      skip = (lead > FABRIC_PERIOD_NS) ? 1 : 0;
+      release_ns = 0.1 + 0.3 * step;
       fabric_reset_assert();
       #(reset_min_ns);
-      push_request(1'b1, ADDR_CONTROL, 32'h1, CHECK_NONE);
-      release_before_queue(1'b0, 1'b1, FABRIC_PERIOD_NS * (skip + 1) - lead, skip, "START right after a fabric reset");
-      $display("SWEEP fabric reset released %.2f ns before the START address edge: START %s", lead,
-               response_name(ahb_results[0].error));
-      if (ahb_results[0].error) begin
-        fabric_cycles(4);
-        start_case();
-      end
+      push_write(ADDR_CONTROL, 32'h1);
+      push_write(ADDR_CONTROL, 32'h1);
+      push_write(ADDR_CONTROL, 32'h1);
+      push_write(ADDR_CONTROL, 32'h1, 1'b1);
+      push_read(ADDR_STATUS, STATUS_BUSY, STATUS_ALL);
+      release_before_queue(1'b0, 1'b1, release_ns, 0, "START from the release of a fabric reset on");
+      expect_access(1, ACCESS_SKIPPED, "START sweep");
+      expect_access(2, ACCESS_PERFORMED, "START sweep");
+      $display("SWEEP fabric reset released %.2f ns after a core_clk rise: STARTs %s %s %s %s",
+               core_phase(fabric_release_time), response_name(ahb_results[0].error),
+               response_name(ahb_results[1].error), response_name(ahb_results[2].error),
+               response_name(ahb_results[3].error));
       do_wait_done();
       do_check_done(1'b1);
       do_wait_idle("idle after the instance");
