@@ -124,7 +124,8 @@ endef
 # Tile
 # ----------------------------------------------------------------------------
 TILE_RTL := rtl/scu_pkg.sv rtl/scu_clock_gate.sv rtl/scu_montmul.sv \
-            rtl/scu_lane.sv rtl/scu_chain.sv rtl/scu_feedthrough.sv rtl/scu_tile.sv
+            rtl/scu_lane.sv rtl/scu_hop_adder.sv rtl/scu_chain.sv rtl/scu_feedthrough.sv \
+            rtl/scu_tile.sv
 
 $(eval $(call level_flow,tile,scu_tile,flow/tile,$(TILE_RTL),))
 

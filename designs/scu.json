@@ -7,6 +7,7 @@
     "rtl/scu_sram.sv",
     "rtl/scu_montmul.sv",
     "rtl/scu_lane.sv",
+    "rtl/scu_hop_adder.sv",
     "rtl/scu_chain.sv",
     "rtl/scu_feedthrough.sv",
     "rtl/scu_tile.sv",
@@ -73,7 +74,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/scu_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,

@@ -5,6 +5,7 @@
     "rtl/scu_clock_gate.sv",
     "rtl/scu_montmul.sv",
     "rtl/scu_lane.sv",
+    "rtl/scu_hop_adder.sv",
     "rtl/scu_chain.sv",
     "rtl/scu_feedthrough.sv",
     "rtl/scu_tile.sv"

@@ -34,17 +34,6 @@ module scu_chain
 
   localparam logic [30:0] PRIME = MODULUS[30:0];
 
-  // The accumulator is stable before sum_i arrives, so acc - p is formed off
-  // the hop path and sum_i meets two adders side by side, not in series.
-  function automatic logic [30:0] mod_add(input logic [30:0] x, input logic [30:0] y);
-    logic [32:0] y_minus_p;
-    logic [32:0] sum;
-    logic [32:0] reduced;
-    y_minus_p = {2'b00, y} - {2'b00, PRIME};
-    sum       = {2'b00, x} + {2'b00, y};
-    reduced   = {2'b00, x} + y_minus_p;
-    return reduced[32] ? sum[30:0] : reduced[30:0];
-  endfunction
 
   // --------------------------------------------------------------------------
   // Command register
@@ -112,10 +101,31 @@ module scu_chain
     .gated_clk (sum_clk)
   );
 
+  // Each hop adder is mapped as a module of its own, so that sum_i meets
+  // one balanced adder and a select, not logic shared with the lane.
+  logic [30:0] acc      [3];
+  logic [30:0] sum_in   [3];
+  logic [30:0] sum_next [3];
+
+  assign acc[0]    = acc_g0;
+  assign acc[1]    = acc_g1;
+  assign acc[2]    = acc_g2;
+  assign sum_in[0] = sum_i_g0;
+  assign sum_in[1] = sum_i_g1;
+  assign sum_in[2] = sum_i_g2;
+
+  for (genvar value = 0; value < 3; value++) begin : g_hop
+    scu_hop_adder u_adder (
+      .sum_in  (sum_in[value]),
+      .own     (acc[value]),
+      .sum_out (sum_next[value])
+    );
+  end
+
   always_ff @(posedge sum_clk) begin
-    sum_o_g0 <= mod_add(sum_i_g0, acc_g0);
-    sum_o_g1 <= mod_add(sum_i_g1, acc_g1);
-    sum_o_g2 <= mod_add(sum_i_g2, acc_g2);
+    sum_o_g0 <= sum_next[0];
+    sum_o_g1 <= sum_next[1];
+    sum_o_g2 <= sum_next[2];
   end
 
   // --------------------------------------------------------------------------

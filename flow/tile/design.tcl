@@ -10,3 +10,11 @@ set sdc_shift        flow/tile/scu_tile_shift.sdc
 # No macros in the tile
 array set macro_liberty {ss {} ff {}}
 set macro_lefs {}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The hop adders are mapped on their own. Flattened into the tile, ABC saw
+# their carries as short paths, mapped them as ripple chains and the hop from
+# sum_i missed by 156 ps.
+set keep_hierarchy {scu_hop_adder}
