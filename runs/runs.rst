@@ -1,0 +1,40 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+======================
+Implementation runs
+======================
+
+1 Runs
+======
+
+Every run that decided something is listed in the following table, failed
+ones too. Slack is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup
+uncertainty, at 1,000 ps, with ideal clocks. Placement runs have no global
+routing yet, so overflow and DRC counts do not exist for them. The commit is
+the one whose files the run used.
+
+.. table:: Runs
+
+   ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
+   No.   Level            Stage       Commit       WNS ps   TNS ps      Hold ps   Overflow   DRC       Cells     Area um2
+   ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
+   1     scu_tile         placement   08ad1b6 (1)  -156.0   -9,667.6    +9.8      n/a        n/a       28,117    (59.3%)
+   2     scu_tile         placement   208969a      -570.8   -87,312.4   +10.0     n/a        n/a       28,232    3,705 (60.0%)
+   3     scu_tile         placement   (2)          -103.2   -5,356.9    +9.8      n/a        n/a       n/r       n/r
+   4     scu_tile         placement   8802d0c      +20.5    0.0         +10.0     n/a        n/a       27,836    3,654 (59.2%)
+   ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
+
+Cells are the placed instances, taps included. Area is the placed cell area
+with the utilization of the core in parentheses. Notes: (1) the RTL of that
+commit with the flow scripts that 208969a committed; (2) an uncommitted
+step between 208969a and 8802d0c, described in its record. n/r: not
+recorded before the next run replaced the report.
+
+2 Records
+=========
+
+The record of each run is in the file named after its level and number,
+such as ``tile_4.rst``. The layout picture of the latest placed level is
+``scu_tile_place.png``.
