@@ -197,11 +197,15 @@ pacing and are not part of the bit-exact result.
 
 The AHB-Lite slave decodes haddr[11:0]. A transfer is taken when hsel, hready
 and htrans[1] are high. OKAY transfers complete with no wait state, except
-writes to NUM_VARS, which take exactly one wait state (hreadyout low, hresp
-low) because the written value is checked in the data phase. A transfer is
-answered with the two-cycle ERROR response (hresp high with hreadyout low,
-then hresp high with hreadyout high) in the following cases, and has no
-effect. For a write to NUM_VARS the ERROR response follows its wait state.
+two kinds of write whose response depends on the write data, which arrives
+in the data phase: a write to NUM_VARS while STATUS.BUSY is clear, and a
+write to CONTROL while STATUS.BUSY or STATUS.CORE_RESET is set. Each takes
+exactly one wait state (hreadyout low, hresp low) and then completes with
+OKAY or with ERROR. A transfer is answered with the two-cycle ERROR response
+(hresp high with hreadyout low, then hresp high with hreadyout high) in the
+following cases, and has no effect. STATUS.BUSY and STATUS.CORE_RESET are
+judged at the transfer's address phase, and a START completing in the data
+phase at that edge already counts.
 
 - hsize other than word (3'b010), or haddr[1:0] not zero
 - an address that no register decodes

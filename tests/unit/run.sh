@@ -17,6 +17,7 @@ declare -A SOURCES=(
   [sponge]="rtl/scu_pkg.sv rtl/scu_clock_gate.sv rtl/scu_sponge.sv tests/unit/icg_model.sv"
   [challenge]="rtl/scu_pkg.sv rtl/scu_challenge.sv"
   [join]="rtl/scu_pkg.sv rtl/scu_join.sv"
+  [control]="rtl/scu_sync.sv rtl/scu_ahb.sv rtl/scu_cdc.sv"
   [tile]="rtl/scu_pkg.sv rtl/scu_clock_gate.sv rtl/scu_montmul.sv rtl/scu_lane.sv rtl/scu_hop_adder.sv rtl/scu_chain.sv rtl/scu_feedthrough.sv rtl/scu_tile.sv tests/unit/icg_model.sv"
 )
 
