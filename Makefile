@@ -147,6 +147,14 @@ check-floorplan-bad: $(BUILD)/scu_tile/place.odb
 	fi
 	@echo "check-floorplan-bad: the misaligned pin was rejected as expected"
 
+# Placed tile with the registers of each unit in their own colour
+.PHONY: tile-picture
+tile-picture: $(BUILD)/scu_tile/place.png
+
+$(BUILD)/scu_tile/place.png: $(BUILD)/scu_tile/place.odb flow/common/picture.tcl flow/common/picture.py
+	$(call run_logged,$(BUILD)/scu_tile/logs/picture.log,env $(tile_ENV) $(OPENROAD) flow/common/picture.tcl)
+	klayout -zz -r flow/common/picture.py -rd units=$(BUILD)/scu_tile/place_units.txt -rd width=420 -rd out=$@
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
