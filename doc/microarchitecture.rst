@@ -230,17 +230,44 @@ sum_i_valid high and its sums to 0. The chain end is column 0's sum_o.
 When every tile of a row has done set in the same cycle, column 0's sum_o
 is valid 4 cycles after column 3's last accumulation.
 
+The lane's last accumulation, and its done flag, fall at a fixed edge after
+the edge e that registered the pass's last beat (or a lone feed_rd_last),
+as given in the following table, with MONTMUL_LATENCY = 5. Done is never set
+earlier than 8 edges after the command's edge.
+
+.. table:: Lane done latency
+
+   ============  =====================  =======
+   Pass kind     Formula                Edge
+   ============  =====================  =======
+   PASS_ROUND1   MONTMUL_LATENCY + 2    e + 7
+   PASS_FOLD     2·MONTMUL_LATENCY + 2  e + 12
+   PASS_FINAL    2·MONTMUL_LATENCY + 1  e + 11
+   ============  =====================  =======
+
+A fold group's multiplier use repeats every 4 cycles, counted from the
+cycle in which the high word is folded (cycle 0). The two fold multipliers
+fold the low word in cycle -1 and the high word in cycle 0. The product
+multiplier takes A_lo'·B_lo' in cycle 4, A_hi'·B_hi' in cycle 5 and the
+product of the entries at 2 in cycle 6. In round 1 all three multipliers
+take products, one pair every 2 cycles.
+
+The tile drops bits 31, 63, 95 and 127 of a read beat, since every field is
+below p. The command kind is decoded into a flag ahead of its register, so
+the multiplier operand muxes take their select straight from a flop.
+
 6 Top internal interfaces
 =========================
 
 6.1 Sponge
 ----------
 
-``scu_sponge`` clears its state on ``init``. An absorb of a header block (9
-words) or a round block (3 words) XORs the padded block into the rate and
-runs round 0 in the same cycle, and the state after round 23 is registered
-24 cycles after the absorb. ``squeeze_valid`` is then high for one cycle with
-the state's first 64 bits on ``squeeze_data``.
+An absorb of a header block (9 words) starts from the all-zero state, and
+an absorb of a round block (3 words) XORs into the current state. The unit
+adds the pad10*1 bytes, XORs the padded block into the rate and runs round 0
+in the same cycle, and the state after round 23 is registered 24 cycles
+after the absorb. ``squeeze_valid`` is then high for one cycle with the
+state's first 64 bits on ``squeeze_data``.
 
 6.2 Challenge
 -------------
@@ -254,7 +281,39 @@ r·R mod p (Montgomery form), both below p, 6 cycles later.
 The top registers both chain ends. ``scu_join`` adds the two rows' sums mod p
 and converts them to canonical form in 2 cycles.
 
-6.4 Challenge loop
+6.4 Column schedule
+-------------------
+
+Each column's feeder serves its two tiles in a 4-cycle frame. The frame's
+read slots are given in the following table. P' is the folded table's half
+size.
+
+.. table:: Feeder read slots
+
+   ======  ============  =================================================
+   Slot    Tile          Read
+   ======  ============  =================================================
+   0       upper         word j
+   1       upper         word j+P' (address + P'/4, or set 1 in pass 2)
+   2       lower         word j
+   3       lower         word j+P'
+   ======  ============  =================================================
+
+A read decided in cycle t drives the SRAM pins at t+1, is registered at
+t+3 and on the tile bus at t+4. The lower tile registers the word at t+5
+and the upper tile, through the feedthrough, at t+6. The lower tile's write
+beats are held back 2 cycles in every pass, so that both tiles' words reach
+the SRAM at odd offsets from their reads. With LANE_FOLD_WR_LATENCY = 6 the
+write-backs land in slot 3 (upper tile) and slot 1 (lower tile), between the
+set-0 reads of pass 2. In round 1 a beat accepted at cycle a is registered
+by the lower tile at a+2 and the upper tile at a+3, and its write reaches the
+SRAM pins at a+7 whatever the gaps in the stream.
+
+For passes with P' below 4 the source column reads the word in slot 2 - P',
+one register in the sequencer carries it on the tail bus, and it reaches the
+destination tile in its normal slot, so the tail bus costs no cycle.
+
+6.5 Challenge loop
 ------------------
 
 The loop runs from the cycle in which both chain ends present valid sums to

@@ -90,8 +90,28 @@ set other_flavours {}
 foreach vt [lrange $vt_list 1 end] {
   lappend other_flavours -dont_use *_ASAP7_75t_$vt_suffix($vt)
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  {*}$other_flavours -constr $constraint_file
+# Kept modules named in area_map are mapped by ABC's default script with a
+# delay target. The speed script doubles the sponge (23,400 cells against
+# 11,400) where its round already has over 300 ps of slack.
+if {![info exists area_map]} {
+  set area_map {}
+}
+set area_modules {}
+set speed_modules {*}
+foreach module $area_map {
+  lappend area_modules $module $module\$*
+  lappend speed_modules $module %d $module\$* %d
+}
+
+if {[llength $area_modules]} {
+  abc -D 700 {*}$liberty_args {*}$dont_use_args {*}$other_flavours -constr $constraint_file \
+    {*}$area_modules
+  abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+    {*}$other_flavours -constr $constraint_file {*}$speed_modules
+} else {
+  abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+    {*}$other_flavours -constr $constraint_file
+}
 
 foreach module $keep_hierarchy {
   setattr -mod -unset keep_hierarchy $module $module\$*
