@@ -40,6 +40,7 @@ module scu_tb;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
   typedef enum int {CHECK_NONE, CHECK_OKAY, CHECK_ERROR, CHECK_READ} check_t;
   typedef enum int {ACCESS_PERFORMED, ACCESS_SKIPPED, ACCESS_UNSURE} access_t;
+  typedef enum int {LEVEL_CLEAR, LEVEL_SET, LEVEL_UNSURE} level_t;
 
   typedef enum int {
     OP_POWER_UP,
@@ -260,6 +261,37 @@ module scu_tb;
   longint       last_instance_cycles = 0;
   int           last_status_cycles   = 0;
 
+  // --------------------------------------------------------------------------
+  // STATUS as the slave judges it
+  // --------------------------------------------------------------------------
+  // A level is known only between events that can change it. Every such
+  // event bumps the epoch, so a STATUS read that straddles one teaches
+  // nothing.
+  level_t busy_level       = LEVEL_UNSURE;
+  level_t core_reset_level = LEVEL_UNSURE;
+  int     status_epoch     = 0;
+
+  function automatic void status_event(input level_t busy, input level_t core_reset);
+    status_epoch++;
+    busy_level = busy;
+    core_reset_level = core_reset;
+  endfunction
+
+  // BUSY read clear stays clear until a START or a fabric reset. BUSY read
+  // set is kept only while the core still runs the instance.
+  function automatic void learn_status(input logic [31:0] status, input int epoch);
+    if (epoch != status_epoch)
+      return;
+    if (busy_level == LEVEL_UNSURE && !status[0] && !armed)
+      busy_level = LEVEL_CLEAR;
+    if (busy_level == LEVEL_UNSURE && status[0] && armed && !tentative && core_rst_n)
+      busy_level = LEVEL_SET;
+    if (core_reset_level == LEVEL_UNSURE && status[1] && !core_rst_n)
+      core_reset_level = LEVEL_SET;
+    if (core_reset_level == LEVEL_UNSURE && !status[1] && core_rst_n)
+      core_reset_level = LEVEL_CLEAR;
+  endfunction
+
   function automatic void arm_case();
     if (armed)
       fail($sformatf("START accepted while instance %s was still running", active_name));
@@ -273,6 +305,7 @@ module scu_tb;
     tentative      = start_tentative;
     instance_owned = 1'b1;
     armed          = 1'b1;
+    status_event(core_rst_n ? LEVEL_SET : LEVEL_UNSURE, core_reset_level);
   endfunction
 
   function automatic void disarm_case();
@@ -291,10 +324,12 @@ module scu_tb;
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
     disarm_case();
+    status_event((busy_level == LEVEL_CLEAR) ? LEVEL_CLEAR : LEVEL_UNSURE, LEVEL_UNSURE);
   endtask
 
   task automatic core_reset_release();
     core_rst_n = 1'b1;
+    status_event(busy_level, LEVEL_UNSURE);
   endtask
 
   task automatic fabric_reset_assert();
@@ -303,6 +338,7 @@ module scu_tb;
     done_owed         = 1'b0;
     irq_enable_shadow = 1'b0;
     irq_grace         = FABRIC_RESET_SETTLE + 2;
+    status_event(LEVEL_UNSURE, LEVEL_UNSURE);
   endtask
 
   // A release on a fabric_clk edge leaves the end of the reset open by one
@@ -315,6 +351,7 @@ module scu_tb;
       #(0.1);
     fabric_rst_n = 1'b1;
     fabric_release_time = $realtime;
+    status_event(LEVEL_UNSURE, LEVEL_UNSURE);
   endtask
 
   // --------------------------------------------------------------------------
@@ -381,6 +418,7 @@ module scu_tb;
     if (instance_owned)
       done_owed = 1'b1;
     disarm_case();
+    status_event(LEVEL_UNSURE, core_reset_level);
   endfunction
 
   always @(posedge core_clk) begin : core_stream
@@ -677,18 +715,72 @@ module scu_tb;
     return ACCESS_PERFORMED;
   endfunction
 
-  // A performed word write to NUM_VARS takes exactly one wait state. Before
-  // an ERROR for hsize or alignment at that address it may take one or none.
+  function automatic bit well_formed(input ahb_request_t request);
+    return request.size == HSIZE_WORD && request.addr[1:0] == 2'b00;
+  endfunction
+
+  // A wait state is due on a write to NUM_VARS while BUSY is clear, and on a
+  // write to CONTROL while BUSY or CORE_RESET is set. An unsure level allows
+  // either, and a malformed write to such a word may give its ERROR with or
+  // without the wait state.
+  function automatic level_t wait_due(input ahb_request_t request, input access_t access);
+    if (access != ACCESS_PERFORMED || !request.write || !request.select || !request.trans[1])
+      return LEVEL_CLEAR;
+    if (request.addr[11:2] == ADDR_NUM_VARS[11:2]) begin
+      case (busy_level)
+        LEVEL_CLEAR: return LEVEL_SET;
+        LEVEL_SET:   return LEVEL_CLEAR;
+        default:     return LEVEL_UNSURE;
+      endcase
+    end
+    if (request.addr[11:2] == ADDR_CONTROL[11:2]) begin
+      if (busy_level == LEVEL_SET || core_reset_level == LEVEL_SET)
+        return LEVEL_SET;
+      if (busy_level == LEVEL_CLEAR && core_reset_level == LEVEL_CLEAR)
+        return LEVEL_CLEAR;
+      return LEVEL_UNSURE;
+    end
+    return LEVEL_CLEAR;
+  endfunction
+
   function automatic int wait_states_min(input ahb_request_t request, input access_t access);
-    if (access == ACCESS_PERFORMED && request.write && request.addr == ADDR_NUM_VARS && request.size == HSIZE_WORD)
-      return 1;
-    return 0;
+    return (wait_due(request, access) == LEVEL_SET && well_formed(request)) ? 1 : 0;
   endfunction
 
   function automatic int wait_states_max(input ahb_request_t request, input access_t access);
-    if (access == ACCESS_PERFORMED && request.write && request.addr[11:2] == ADDR_NUM_VARS[11:2])
-      return 1;
-    return 0;
+    return (wait_due(request, access) == LEVEL_CLEAR) ? 0 : 1;
+  endfunction
+
+  // The wait state shows which STATUS the slave judged, and the response
+  // must agree with it
+  function automatic void check_judged_response(input ahb_request_t request, input int wait_states, input bit error);
+    bit    error_due;
+    string judged;
+
+    if (!request.write || !well_formed(request))
+      return;
+    if (request.addr == ADDR_NUM_VARS) begin
+      if (wait_states == 0) begin
+        error_due = 1'b1;
+        judged = "no wait state, so STATUS.BUSY judged set";
+      end else begin
+        error_due = request.wdata < 32'd1 || request.wdata > 32'd12;
+        judged = "a wait state, so STATUS.BUSY judged clear";
+      end
+    end else if (request.addr == ADDR_CONTROL) begin
+      if (wait_states == 0) begin
+        error_due = 1'b0;
+        judged = "no wait state, so STATUS.BUSY and STATUS.CORE_RESET judged clear";
+      end else begin
+        error_due = request.wdata[0];
+        judged = "a wait state, so STATUS.BUSY or STATUS.CORE_RESET judged set";
+      end
+    end else begin
+      return;
+    end
+    if (error != error_due)
+      fail($sformatf("%s: write of 0x%08x to 0x%03x answered %s after %s, expected %s", ahb_note, request.wdata,
+                     request.addr, response_name(error), judged, response_name(error_due)));
   endfunction
 
   task automatic ahb_drive_address(input int index);
@@ -726,6 +818,7 @@ module scu_tb;
     int            min_waits;
     int            max_waits;
     access_t       data_access;
+    int            data_epoch;
     bit            strict;
     int            cycles;
     int            drive_index;
@@ -750,6 +843,7 @@ module scu_tb;
       min_waits    = 0;
       max_waits    = 0;
       data_access  = ACCESS_PERFORMED;
+      data_epoch   = 0;
       cycles       = 0;
       error_first  = 1'b0;
       ahb_results  = {};
@@ -816,6 +910,11 @@ module scu_tb;
               completed = 1'b1;
               if (strict)
                 check_response(data_slot, request, response);
+              if (strict && data_access == ACCESS_PERFORMED)
+                check_judged_response(request, wait_states, hresp);
+              if (data_access == ACCESS_PERFORMED && !request.write && well_formed(request) &&
+                  request.addr == ADDR_STATUS && !hresp)
+                learn_status(hrdata, data_epoch);
               if (data_access == ACCESS_PERFORMED && request.write && request.size == HSIZE_WORD)
                 note_write(request.addr, request.wdata, hresp);
             end
@@ -847,6 +946,7 @@ module scu_tb;
           data_slot = address_slot;
           address_slot = -1;
           data_access = access_at_edge();
+          data_epoch = status_epoch;
           wait_states = 0;
           min_waits = wait_states_min(ahb_queue[data_slot], data_access);
           max_waits = wait_states_max(ahb_queue[data_slot], data_access);
@@ -1439,11 +1539,15 @@ module scu_tb;
     end
     ahb_cancel_on_error = 1'b0;
 
-    // Accesses while an instance runs
+    // Accesses while an instance runs, the first ones right behind START
     do_load("back2back_b");
     do_configure();
-    start_case();
+    push_write(ADDR_CONTROL, 32'h1);
+    push_write(ADDR_NUM_VARS, 32'h5, 1'b1);
+    push_write(ADDR_CONTROL, 32'h1, 1'b1);
+    push_write(ADDR_SEED0, 32'h0, 1'b1);
     push_read(ADDR_STATUS, STATUS_BUSY);
+    push_read(ADDR_SEED0, case_seed(0));
     push_write(ADDR_NUM_VARS, 32'h5, 1'b1);
     push_read(ADDR_NUM_VARS, case_cfg[0]);
     push_write(ADDR_SEED0 + 12'h8, 32'hDEAD_BEEF, 1'b1);
@@ -1517,6 +1621,7 @@ module scu_tb;
   task automatic hold_core_reset(input string what);
     do_wait_status(STATUS_CORE_RESET, STATUS_CORE_RESET, 8, what);
     push_write(ADDR_CONTROL, 32'h1, 1'b1);
+    push_write(ADDR_CONTROL, 32'h0);
     push_read(ADDR_NUM_VARS, case_cfg[0]);
     for (int i = 0; i < 8; i++)
       push_read(ADDR_SEED0 + 12'(4 * i), case_seed(i));
