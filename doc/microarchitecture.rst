@@ -262,8 +262,12 @@ the multiplier operand muxes take their select straight from a flop.
 6.1 Sponge
 ----------
 
-An absorb of a header block (9 words) starts from the all-zero state, and
-an absorb of a round block (3 words) XORs into the current state. The unit
+The sequencer requests an absorb one cycle ahead (``absorb_next``, and
+``absorb_next_header`` for a header), and the sponge registers the request
+inside its own region, since the absorb controls gate every state bit. The
+block's words arrive on ``absorb_data`` in the cycle of the absorb. An absorb
+of a header block (9 words) starts from the all-zero state, and an absorb of
+a round block (3 words) XORs into the current state. The unit
 adds the pad10*1 bytes, XORs the padded block into the rate and runs round 0
 in the same cycle, and the state after round 23 is registered 24 cycles
 after the absorb. ``squeeze_valid`` is then high for one cycle with the

@@ -111,8 +111,8 @@ module scu
   logic [3:0]   num_vars;
   logic         beat_first;
 
-  logic         absorb_valid;
-  logic         absorb_header;
+  logic         absorb_next;
+  logic         absorb_next_header;
   logic [287:0] absorb_data;
   logic         sponge_busy;
   logic         squeeze_valid;
@@ -179,8 +179,8 @@ module scu
     .ingress_open        (ingress_open),
     .num_vars            (num_vars),
     .beat_first          (beat_first),
-    .absorb_valid        (absorb_valid),
-    .absorb_header       (absorb_header),
+    .absorb_next         (absorb_next),
+    .absorb_next_header  (absorb_next_header),
     .absorb_data         (absorb_data),
     .squeeze_valid       (squeeze_valid),
     .squeeze_data        (squeeze_data),
@@ -232,15 +232,15 @@ module scu
   );
 
   scu_sponge u_sponge (
-    .core_clk      (core_clk),
-    .rst_n         (core_rst_stage_n),
-    .scan_en       (scan_en),
-    .absorb_valid  (absorb_valid),
-    .absorb_header (absorb_header),
-    .absorb_data   (absorb_data),
-    .busy          (sponge_busy),
-    .squeeze_valid (squeeze_valid),
-    .squeeze_data  (squeeze_data)
+    .core_clk           (core_clk),
+    .rst_n              (core_rst_stage_n),
+    .scan_en            (scan_en),
+    .absorb_next        (absorb_next),
+    .absorb_next_header (absorb_next_header),
+    .absorb_data        (absorb_data),
+    .busy               (sponge_busy),
+    .squeeze_valid      (squeeze_valid),
+    .squeeze_data       (squeeze_data)
   );
 
   scu_challenge u_challenge (

@@ -18,8 +18,8 @@ module scu_sequencer
   output logic [3:0]   num_vars,
   input  logic         beat_first,
 
-  output logic         absorb_valid,
-  output logic         absorb_header,
+  output logic         absorb_next,
+  output logic         absorb_next_header,
   output logic [287:0] absorb_data,
   input  logic         squeeze_valid,
   input  logic [63:0]  squeeze_data,
@@ -187,8 +187,19 @@ module scu_sequencer
   // Transcript
   // ==========================================================================
 
-  assign absorb_valid  = header_go | round_absorb;
-  assign absorb_header = header_go;
+  // The sponge registers its absorb one cycle ahead: the header follows
+  // start, and a round block follows the join's fire by its 2 cycles.
+  logic join_fired;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      join_fired <= 1'b0;
+    else
+      join_fired <= join_fire;
+  end
+
+  assign absorb_next        = start | (join_fired & ~final_pass);
+  assign absorb_next_header = start;
 
   always_comb begin
     if (header_go)

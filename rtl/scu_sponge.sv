@@ -6,8 +6,8 @@ module scu_sponge (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         absorb_valid,
-  input  logic         absorb_header,
+  input  logic         absorb_next,
+  input  logic         absorb_next_header,
   input  logic [287:0] absorb_data,
   output logic         busy,
   output logic         squeeze_valid,
@@ -87,8 +87,23 @@ module scu_sponge (
   logic [4:0] round;
   logic       running;
   logic       step;
+  logic       absorb_valid;
+  logic       absorb_header;
 
   assign step = absorb_valid | running;
+
+  // The absorb controls gate every state bit, so they are registered here,
+  // inside the sponge's fence, from requests made one cycle ahead. Driven
+  // from the sequencer they crossed the band and missed by 364 ps placed.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      absorb_valid  <= 1'b0;
+      absorb_header <= 1'b0;
+    end else begin
+      absorb_valid  <= absorb_next;
+      absorb_header <= absorb_next & absorb_next_header;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

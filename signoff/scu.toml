@@ -11,3 +11,20 @@ reason = "scan chains are stitched at placement, and scan_en is held low in func
 
 [[macro]]
 name = "fakeram_256x128"
+
+[files]
+synth = "build/scu/synth.v"
+odb   = "build/scu/place.odb"
+
+[[mode]]
+name = "func"
+sdc  = ["flow/top/scu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/top/scu_shift.sdc"]
+
+[[macro]]
+name = "scu_tile"
+lef  = "build/scu_tile/views/scu_tile.lef"
+lib  = { slow = "build/scu_tile/views/scu_tile_ss.lib", fast = "build/scu_tile/views/scu_tile_ff.lib" }

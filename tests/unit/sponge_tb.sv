@@ -11,8 +11,8 @@ module sponge_tb;
   // --------------------------------------------------------------------------
   logic         core_clk      = 1'b0;
   logic         rst_n         = 1'b0;
-  logic         absorb_valid  = 1'b0;
-  logic         absorb_header = 1'b0;
+  logic         absorb_next        = 1'b0;
+  logic         absorb_next_header = 1'b0;
   logic [287:0] absorb_data   = '0;
   logic         busy;
   logic         squeeze_valid;
@@ -22,9 +22,9 @@ module sponge_tb;
     .core_clk      (core_clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
-    .absorb_valid  (absorb_valid),
-    .absorb_header (absorb_header),
-    .absorb_data   (absorb_data),
+    .absorb_next        (absorb_next),
+    .absorb_next_header (absorb_next_header),
+    .absorb_data        (absorb_data),
     .busy          (busy),
     .squeeze_valid (squeeze_valid),
     .squeeze_data  (squeeze_data)
@@ -139,9 +139,16 @@ module sponge_tb;
   endfunction
 
   task automatic idle();
-    absorb_valid  = 1'b0;
-    absorb_header = 1'($urandom);
-    absorb_data   = random_data();
+    absorb_next        = 1'b0;
+    absorb_next_header = 1'($urandom);
+    absorb_data        = random_data();
+  endtask
+
+  // The absorb is requested one cycle ahead of its data
+  task automatic request(int index);
+    absorb_next        = 1'b1;
+    absorb_next_header = vector_header[index];
+    absorb_data        = random_data();
   endtask
 
   task automatic absorb(int index);
@@ -152,9 +159,9 @@ module sponge_tb;
     if (!vector_header[index]) begin
       data[287:96] = noise[287:96];
     end
-    absorb_valid   = 1'b1;
-    absorb_header  = vector_header[index];
-    absorb_data    = data;
+    absorb_next        = 1'b0;
+    absorb_next_header = 1'($urandom);
+    absorb_data        = data;
     absorb_cycle   = cycle;
     expect_index   = index;
     expect_squeeze = vector_squeeze[index];
@@ -177,10 +184,12 @@ module sponge_tb;
 
     // Each absorb follows in the first cycle after busy, or after a gap
     for (int index = 0; index < vector_header.size(); index++) begin
+      request(index);
+      @(negedge core_clk);
       absorb(index);
       @(negedge core_clk);
       idle();
-      repeat (int'(ROUNDS)) @(negedge core_clk);
+      repeat (int'(ROUNDS) - 1) @(negedge core_clk);
       gap = (index % 3 == 2) ? $urandom_range(4) : 0;
       repeat (gap) @(negedge core_clk);
     end
