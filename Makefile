@@ -106,6 +106,7 @@ $(BUILD)/$(2)/views/$(2).lef: $(BUILD)/$(2)/views.inputs
 	$$(call run_logged,$$($(1)_OUT)/logs/views_lef.log,env $$($(1)_ENV) VIEW=lef $(OPENROAD) flow/common/views.tcl)
 	$$(call run_logged,$$($(1)_OUT)/logs/views_ss.log,env $$($(1)_ENV) VIEW=ss $(OPENROAD) flow/common/views.tcl)
 	$$(call run_logged,$$($(1)_OUT)/logs/views_ff.log,env $$($(1)_ENV) VIEW=ff $(OPENROAD) flow/common/views.tcl)
+	$$(call run_logged,$$($(1)_OUT)/logs/views_tt.log,env $$($(1)_ENV) VIEW=tt $(OPENROAD) flow/common/views.tcl)
 
 .PHONY: $(1)-check-reports
 $(1)-check-reports: $(BUILD)/$(2)/place.odb

@@ -75,7 +75,8 @@
   "spec": "doc/interface.rst",
   "model": "model/scu_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "scu_tile"
   ],
   "platform": "asap7",
   "flow": null,

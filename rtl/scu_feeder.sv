@@ -267,8 +267,10 @@ module scu_feeder
     .gated_clk (first_clk)
   );
 
+  // Bits 31 and 63 are tied low in the tile, since every field is below p.
+  // They are not taken from its port, which has no timing arc for them.
   always_ff @(posedge first_clk) begin
-    delay_first <= lower_wr_data;
+    delay_first <= {1'b0, lower_wr_data[62:32], 1'b0, lower_wr_data[30:0]};
   end
 
   scu_clock_gate u_second_gate (

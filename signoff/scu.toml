@@ -27,4 +27,9 @@ sdc  = ["flow/top/scu_shift.sdc"]
 [[macro]]
 name = "scu_tile"
 lef  = "build/scu_tile/views/scu_tile.lef"
-lib  = { slow = "build/scu_tile/views/scu_tile_ss.lib", fast = "build/scu_tile/views/scu_tile_ff.lib" }
+lib  = { slow = "build/scu_tile/views/scu_tile_ss.lib", typical = "build/scu_tile/views/scu_tile_tt.lib", fast = "build/scu_tile/views/scu_tile_ff.lib" }
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave takes SEQ like NONSEQ, since every register transfer is a single word"

@@ -54,3 +54,13 @@ output_pct = [0, 30]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what   = "constant_output"
+names  = ["feed_wr_data[31]", "feed_wr_data[63]"]
+reason = "every field of a write word is below p, so the top bit of each 32-bit field is tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["feed_rd_data[31]", "feed_rd_data[63]", "feed_rd_data[95]", "feed_rd_data[127]"]
+reason = "every field of a read word is below p, so the lane drops the top bit of each 32-bit field"

@@ -8,7 +8,7 @@ set sdc_func         flow/tile/scu_tile_func.sdc
 set sdc_shift        flow/tile/scu_tile_shift.sdc
 
 # No macros in the tile
-array set macro_liberty {ss {} ff {}}
+array set macro_liberty {ss {} ff {} tt {}}
 set macro_lefs {}
 
 # ----------------------------------------------------------------------------

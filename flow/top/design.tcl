@@ -30,7 +30,10 @@ set macro_lefs [list $kit_dir/lef/fakeram_256x128.lef $tile_views/scu_tile.lef]
 # ----------------------------------------------------------------------------
 # These units keep their instance path as a prefix of every cell name, since
 # the floorplan fences and guides them by instance.
-set keep_hierarchy {scu_sponge scu_ahb scu_cdc scu_sequencer}
+set keep_hierarchy {scu_sponge scu_ahb scu_cdc scu_sequencer scu_join scu_challenge}
 
-# The sponge is mapped for area with a delay target, see synth.tcl
+# The join and the challenge are kept too, so ABC maps their carry chains for
+# delay on their own. Flattened, the join's adders became ripple chains and
+# missed by 181 ps placed. The sponge is mapped for area with a delay target,
+# see synth.tcl.
 set area_map {scu_sponge}
