@@ -194,8 +194,8 @@ unit:
 # exist.
 CI_TOP_EARLY := $(BUILD)/scu/synth.v
 
-CI_STEPS := ci-lock ci-function-tile ci-function-top ci-unit ci-model \
-            ci-tile-reports ci-floorplan ci-tile-early ci-top-early
+CI_STEPS := ci-lock ci-function-tile ci-function-top ci-mutants-tile ci-mutants-top \
+            ci-unit ci-model ci-tile-reports ci-floorplan ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -212,6 +212,14 @@ ci-function-tile:
 ci-function-top:
 	$(SIGNOFF) run -j $(THREADS) signoff/scu.toml --only lock,design,bench \
 	  --out $(BUILD)/signoff/scu.function
+
+ci-mutants-tile:
+	$(SIGNOFF) run -j $(THREADS) signoff/scu_tile.toml --only mutants \
+	  --out $(BUILD)/signoff/scu_tile.mutants
+
+ci-mutants-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/scu.toml --only mutants \
+	  --out $(BUILD)/signoff/scu.mutants
 
 ci-unit: unit
 

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# regions.tcl : sponge fence and control region of scu
+# ----------------------------------------------------------------------------
+
+# Leaf cells of one RTL instance, by the path prefix that synthesis keeps
+proc cells_under {path} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$path." [$inst getName]] == 0} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} {
+    error "no cells under $path"
+  }
+  return $cells
+}
+
+proc fence {name type box paths} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  $region setRegionType $type
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach path $paths {
+    foreach inst [cells_under $path] {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "region $name: $count cells in $box"
+}
+
+# ----------------------------------------------------------------------------
+# Sponge
+# ----------------------------------------------------------------------------
+# The Keccak round is wire-bound, so the sponge gets the band between the
+# keep-out and SRAM pair 0 to itself. It spans the band above the stream
+# strip, whose rows below it take the result registers and port buffers.
+fence sponge EXCLUSIVE [list 40 $sram_y 100 $row_y(0)] {u_sponge}
+
+# ----------------------------------------------------------------------------
+# Control
+# ----------------------------------------------------------------------------
+# The AHB-Lite slave, the crossings and the sequencer sit above the keep-out
+# beside their west pins. Legalization keeps other cells out of this region
+# too, whatever its type.
+fence control INCLUSIVE [list 0 40 40 $row_y(0)] {u_ahb u_cdc u_sequencer}
