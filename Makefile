@@ -194,8 +194,10 @@ unit:
 # exist.
 CI_TOP_EARLY := $(BUILD)/scu/synth.v
 
-CI_STEPS := ci-lock ci-function-tile ci-function-top ci-mutants-tile ci-mutants-top \
-            ci-unit ci-model ci-tile-reports ci-floorplan ci-tile-early ci-top-early
+# The tile flow, which the early runs and the floorplan check wait for, and
+# the top's mutants are the longest steps, so they start first.
+CI_STEPS := ci-lock ci-tile-reports ci-mutants-top ci-function-tile ci-function-top \
+            ci-mutants-tile ci-unit ci-model ci-floorplan ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
