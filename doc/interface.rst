@@ -268,7 +268,10 @@ beat is accepted until a new instance starts. The fabric side holds its copy
 of the core reset, STATUS.CORE_RESET, until a core-out-of-reset level, taken
 after the tile reset stages, has crossed back. While it is held, START is
 answered with ERROR. An instance that ends by a core reset does not set
-IRQ_STATUS.DONE. The fabric registers keep their values.
+IRQ_STATUS.DONE. If core_rst_n falls less than 2 fabric_clk cycles after the
+final beat is accepted, DONE may stay clear as well, because the fabric side
+can see the end of the instance and the core reset at the same edge. The
+fabric registers keep their values.
 
 6.3 Fabric reset alone
 ----------------------

@@ -377,6 +377,8 @@ module scu
 
   // Row 1 tiles reach their feeder through the row 0 tile below. Column c+1
   // feeds the sum chain of column c, and commands run from column 0 east.
+  // Bits 31 and 63 of a write beat are tied low in the tile and have no
+  // timing arc, so the relay into the lower tile takes them from a tie.
   logic [7:0] tile_scan_link;
 
   assign scan_out[8] = 1'b0;
@@ -401,7 +403,7 @@ module scu
     .pass_rd_o_last  (relay_rd_last[0]),
     .pass_rd_o_data  (relay_rd_data[0]),
     .pass_wr_i_valid (relay_wr_valid[0]),
-    .pass_wr_i_data  (relay_wr_data[0]),
+    .pass_wr_i_data  ({1'b0, relay_wr_data[0][62:32], 1'b0, relay_wr_data[0][30:0]}),
     .pass_wr_o_valid (upper_wr_valid[0]),
     .pass_wr_o_data  (upper_wr_data[0]),
 
@@ -442,7 +444,7 @@ module scu
     .pass_rd_o_last  (relay_rd_last[1]),
     .pass_rd_o_data  (relay_rd_data[1]),
     .pass_wr_i_valid (relay_wr_valid[1]),
-    .pass_wr_i_data  (relay_wr_data[1]),
+    .pass_wr_i_data  ({1'b0, relay_wr_data[1][62:32], 1'b0, relay_wr_data[1][30:0]}),
     .pass_wr_o_valid (upper_wr_valid[1]),
     .pass_wr_o_data  (upper_wr_data[1]),
 
@@ -483,7 +485,7 @@ module scu
     .pass_rd_o_last  (relay_rd_last[2]),
     .pass_rd_o_data  (relay_rd_data[2]),
     .pass_wr_i_valid (relay_wr_valid[2]),
-    .pass_wr_i_data  (relay_wr_data[2]),
+    .pass_wr_i_data  ({1'b0, relay_wr_data[2][62:32], 1'b0, relay_wr_data[2][30:0]}),
     .pass_wr_o_valid (upper_wr_valid[2]),
     .pass_wr_o_data  (upper_wr_data[2]),
 
@@ -524,7 +526,7 @@ module scu
     .pass_rd_o_last  (relay_rd_last[3]),
     .pass_rd_o_data  (relay_rd_data[3]),
     .pass_wr_i_valid (relay_wr_valid[3]),
-    .pass_wr_i_data  (relay_wr_data[3]),
+    .pass_wr_i_data  ({1'b0, relay_wr_data[3][62:32], 1'b0, relay_wr_data[3][30:0]}),
     .pass_wr_o_valid (upper_wr_valid[3]),
     .pass_wr_o_data  (upper_wr_data[3]),
 
