@@ -189,6 +189,19 @@ foreach box $blockages {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2 [lindex $vt_list 0]]
 repair_design
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The top's paths cross the band, the channels and the margins between the
+# units, so weak cells end up driving long wires. Sizing and buffering fix
+# those before legalization.
+report_worst_slack -max -digits 1
+repair_timing -setup
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
 puts "Buffers joined to their regions: [join_buffers_to_regions]"
 puts "Cells moved clear of macros, keep-out and fences: [evict_misplaced_cells]"
 

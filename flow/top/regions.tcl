@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# regions.tcl : sponge fence and control region of scu
+# regions.tcl : sponge fence, control and join regions of scu
 # ----------------------------------------------------------------------------
 
 # Leaf cells of one RTL instance, by the path prefix that synthesis keeps
@@ -41,9 +41,15 @@ proc fence {name type box paths} {
 fence sponge EXCLUSIVE [list 40 $sram_y 100 $row_y(0)] {u_sponge}
 
 # ----------------------------------------------------------------------------
-# Control
+# Control and join
 # ----------------------------------------------------------------------------
-# The AHB-Lite slave, the crossings and the sequencer sit above the keep-out
-# beside their west pins. Legalization keeps other cells out of this region
-# too, whatever its type.
-fence control INCLUSIVE [list 0 40 40 $row_y(0)] {u_ahb u_cdc u_sequencer}
+# The area above the keep-out is split between two regions. The AHB-Lite
+# slave, the crossings and the sequencer (about 690 um2 of cells) take its
+# lower 32 um beside their west pins. The join (about 340 um2) takes the
+# upper 20 um, between the chain ends at the west edge of column 0 and the
+# sponge, which absorbs its sums. Left free, the join was pulled into the
+# 12 um west margin and its adders missed by 526 ps. Legalization keeps
+# other cells out of both regions, whatever their type.
+set join_y [expr {[lindex $keepout 3] + 32.0}]
+fence control INCLUSIVE [list 0 [lindex $keepout 3] 40 $join_y] {u_ahb u_cdc u_sequencer}
+fence join    INCLUSIVE [list 0 $join_y 40 $row_y(0)] {u_join}
