@@ -140,6 +140,12 @@ can be added to the sponge.
    Total                                           38
    ==============================================  ======
 
+The trial synthesis settled the lane's multiplier count. With three
+multipliers a lane (the planned M) the tile maps to 26,868 cells (run tile
+4) against the planned 27,000, and a hierarchical mapping of the same RTL
+gives each multiplier about 5,700 cells. Two multipliers would leave about
+21,000 cells, further from the plan, so M is 3.
+
 4 Clocks, resets and modes
 ==========================
 
@@ -230,5 +236,6 @@ tested where it stands. Its runs are listed in the following table.
    test=fabric_reset     fabric reset alone in mid-instance
    test=both_resets      both resets together in mid-traffic
    test=reset_min        resets at the minimum length, across a START crossing
+   test=reset_release    fabric reset released in each core_clk phase of a START
    test=short_tables     n = 1 and 2 with random data in unused slots
    ====================  =======================================================
