@@ -113,6 +113,9 @@ if {[llength $area_modules]} {
     {*}$other_flavours -constr $constraint_file
 }
 
+# ABC's cells have private names, which flatten would not prefix with the
+# instance path. Public names keep every cell of a kept unit in its fence.
+rename -enumerate
 foreach module $keep_hierarchy {
   setattr -mod -unset keep_hierarchy $module $module\$*
 }

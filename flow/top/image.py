@@ -14,9 +14,10 @@ style = {
     "cell":            (0x5a7fb5, 0x5a7fb5, 0),
     "sponge":          (0xc8501e, 0xc8501e, 0),
     "control":         (0x2e8b57, 0x2e8b57, 0),
+    "join":            (0x8b3a8b, 0x8b3a8b, 0),
     "frame":           (0x202020, 0x202020, 1),
 }
-order = ["die", "keepout", "scu_tile", "fakeram_256x128", "physical", "cell", "control", "sponge", "frame"]
+order = ["die", "keepout", "scu_tile", "fakeram_256x128", "physical", "cell", "control", "join", "sponge", "frame"]
 
 layout = pya.Layout()
 top = layout.create_cell("picture")

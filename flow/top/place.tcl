@@ -191,15 +191,6 @@ buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2 [lindex $vt_list 0]]
 repair_design
 
 # ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-# The top's paths cross the band, the channels and the margins between the
-# units, so weak cells end up driving long wires. Sizing and buffering fix
-# those before legalization.
-report_worst_slack -max -digits 1
-repair_timing -setup
-
-# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 puts "Buffers joined to their regions: [join_buffers_to_regions]"
@@ -208,6 +199,19 @@ puts "Cells moved clear of macros, keep-out and fences: [evict_misplaced_cells]"
 # A cell moved clear of a box can still be some way from a free site, so the
 # legalizer may move cells up to 60 um in each direction.
 detailed_placement -max_displacement $max_displacement_um
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The top's paths cross the band, the channels and the margins between the
+# units, so weak cells end up driving long wires. Sizing and buffering fix
+# those on the legal placement, and the new buffers are legalized in turn.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_timing -setup
+puts "Buffers joined to their regions: [join_buffers_to_regions]"
+puts "Cells moved clear of macros, keep-out and fences: [evict_misplaced_cells]"
+detailed_placement
 check_placement -verbose
 global_connect
 
