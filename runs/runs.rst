@@ -28,6 +28,7 @@ the one whose files the run used.
    6     scu              placement   (3)          -181.3   -33,063.2   +9.4      n/a        n/a       n/r       n/r
    7     scu              placement   (4)          -526.1   -76,030.1   +9.5      n/a        n/a       n/r       n/r
    8     scu              placement   (4)          -247.0   -71,519.3   +9.5      n/a        n/a       54,167    6,640 (20.1%)
+   9     scu              placement   (5)          -17.0    -133        +9.4      n/a        n/a       53,363    n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -36,7 +37,9 @@ commit with the flow scripts that 208969a committed; (2) an uncommitted
 step between 208969a and 8802d0c, described in its record; (3) the RTL of
 204559d with top flow scripts before their commit in cc06250; (4) the RTL
 and synthesis settings of f3debfa with top flow scripts between cc06250 and
-the next change. n/r: not recorded before the next run replaced the report.
+the next change; (5) the flow scripts that 4f01751 commits, with its
+cell-name fix in a copy of the synthesis script. n/r: not recorded before the
+next run replaced the report.
 At the top, area and utilization count standard cells over the die, without
 the tiles and SRAMs.
 

@@ -2,15 +2,15 @@
 .. top.rst : top-level placement runs
 .. ============================================================================
 
-==============================
-Top-level placement runs 5 to 8
-==============================
+===============================
+Top-level placement runs 5 to 9
+===============================
 
 The top was placed with the eight tiles and eight SRAMs fixed, the sponge in
 its fence at x 40 to 100 um over the band, and the AHB-Lite slave, the
-crossings and the sequencer above the keep-out. None of these runs meets the
--50 ps target, and the Keccak round is the limit, as the plan expected. The
-tiles are timed by their placed SS view.
+crossings and the sequencer above the keep-out. Runs 5 to 8 miss the -50 ps
+target on the sponge and the join, and run 9 meets it. The tiles are timed
+by their placed SS view, with ideal clocks.
 
 Run 5 missed by 364 ps on the absorb controls, which gate every state bit
 and were driven from the sequencer across the band::
@@ -50,7 +50,29 @@ across the fence::
    u_sequencer         n/r       +30.5
    ==================  ========  ========
 
-In run 8 the sponge's cells fill 35.9% of the fence, spread in a pattern
-that follows the rho and pi permutation, so the round's wires span the
-fence. Open: a denser sponge placement or a smaller fence, and the result
-FIFO's select.
+In run 8 the sponge's cells in the fence fill only 35.9% of it, and the
+layout picture shows them as an open diamond of registers. The cause was in
+synthesis: ABC's cells of the kept units have
+private names, which flatten does not prefix, so the fences held only the
+units' flops and their logic was placed anywhere. Commit 4f01751 enumerates
+the names before flattening. With that, repair buffers joined to their
+regions and ``repair_timing`` on the legal placement, run 9 reached -17 ps
+(from -445 ps before repair) with hold at +9.4 ps, and the Keccak round
+keeps +165 ps from state to state. The remaining worst paths start at the
+sponge's absorb-control registers, which drive all 1,600 state bits through
+four buffer levels (about 320 ps before round 0).
+
+.. table:: Run 9
+
+   ===============================  ============
+   Item                             Value
+   ===============================  ============
+   WNS, TNS                         -17.0 ps, -133 ps
+   Synthesized cells                38,640
+   Flops, clock gates               8,244, 47
+   Placed instances                 53,363, 94% LVT
+   Sponge fence utilization         35.0%
+   Control, join regions            54.7%, 42.8%
+   Band utilization                 29.5%
+   Run time                         about 20 min at 4 threads
+   ===============================  ============
