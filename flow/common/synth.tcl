@@ -115,7 +115,7 @@ if {[llength $area_modules]} {
 
 # ABC's cells have private names, which flatten would not prefix with the
 # instance path. Public names keep every cell of a kept unit in its fence.
-rename -enumerate
+yosys rename -enumerate
 foreach module $keep_hierarchy {
   setattr -mod -unset keep_hierarchy $module $module\$*
 }
