@@ -29,6 +29,7 @@ the one whose files the run used.
    7     scu              placement   (4)          -526.1   -76,030.1   +9.5      n/a        n/a       n/r       n/r
    8     scu              placement   (4)          -247.0   -71,519.3   +9.5      n/a        n/a       54,167    6,640 (20.1%)
    9     scu              placement   (5)          -17.0    -133        +9.4      n/a        n/a       53,363    n/r
+   10    scu              placement   ed3f769      -17.0    -133.1      +9.4      n/a        n/a       53,363    6,569 (19.9%)
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -49,4 +50,4 @@ the tiles and SRAMs.
 The record of each run is in the file named after its level and number,
 such as ``tile_4.rst``, and the top's runs are described together in ``top.rst``.
 The layout pictures are ``scu_tile_place.png`` (run 4) and
-``scu_place.png`` (run 8).
+``scu_place.png`` (run 10).

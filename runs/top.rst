@@ -2,14 +2,14 @@
 .. top.rst : top-level placement runs
 .. ============================================================================
 
-===============================
-Top-level placement runs 5 to 9
-===============================
+================================
+Top-level placement runs 5 to 10
+================================
 
 The top was placed with the eight tiles and eight SRAMs fixed, the sponge in
 its fence at x 40 to 100 um over the band, and the AHB-Lite slave, the
 crossings and the sequencer above the keep-out. Runs 5 to 8 miss the -50 ps
-target on the sponge and the join, and run 9 meets it. The tiles are timed
+target on the sponge and the join, and runs 9 and 10 meet it. The tiles are timed
 by their placed SS view, with ideal clocks.
 
 Run 5 missed by 364 ps on the absorb controls, which gate every state bit
@@ -76,3 +76,9 @@ four buffer levels (about 320 ps before round 0).
    Band utilization                 29.5%
    Run time                         about 20 min at 4 threads
    ===============================  ============
+
+Run 10 rebuilt the top from a clean build folder with the committed scripts
+(commit ed3f769) and gave the same figures as run 9: WNS -17.0 ps, TNS
+-133.1 ps, hold +9.4 ps, 38,640 synthesized cells and 53,363 placed
+instances. Placement took 798 s at 4 threads. The worst endpoint is in the
+sponge (-17.0 ps), the result FIFO keeps +10.5 ps and the challenge +49.9 ps.
