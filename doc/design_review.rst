@@ -106,8 +106,8 @@ target.
      - serious
      - Fenced sponge region at x 40 to 100 um over the band height, SRAM pairs
        shifted east, AHB-Lite logic above the keep-out.
-     - Top placement run: sponge-region utilization and the Keccak round's
-       placed slack at SS, in runs/.
+     - Top placement runs 5 to 10 (runs/top.rst): the sponge fills 35.0% of
+       its fence and the worst placed path at SS is -17.0 ps in run 10.
    * - 10
      - The top's cell estimate leaves out the sponge's size and the SRAM
        inputs' hold buffers, so it may reach 25,000 to 35,000 cells.

@@ -184,6 +184,12 @@ or lower.
 5.2 Top
 -------
 
+The floorplan's sizes follow from the tile and SRAM views. With the tile at
+80.73 um square (58% of its synthesized area with scan growth), two rows of
+four tiles with 8 um channels and a 12 um west margin, and a 92 um band, the
+die is 362.986 x 269.786 um. The SRAM pairs stand at a pitch of 68.5 um, so
+that the last pair ends 4 um inside the east edge.
+
 The tiles stand in two rows of four above a south band that holds the
 SRAMs, the sponge and the feeders, with channels of 8 um (10 um at most)
 and a west margin of 12 um. A 40 x 40 um keep-out at the south-west corner
