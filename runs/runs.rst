@@ -24,6 +24,7 @@ the one whose files the run used.
    2     scu_tile         placement   208969a      -570.8   -87,312.4   +10.0     n/a        n/a       28,232    3,705 (60.0%)
    3     scu_tile         placement   (2)          -103.2   -5,356.9    +9.8      n/a        n/a       n/r       n/r
    4     scu_tile         placement   8802d0c      +20.5    0.0         +10.0     n/a        n/a       27,836    3,654 (59.2%)
+   4a    scu_tile         placement   ed3f769      +19.5    0.0         +10.3     n/a        n/a       27,883    (59.2%)
    5     scu              placement   (3)          -364.4   -228,786.3  +9.5      n/a        n/a       n/r       n/r
    6     scu              placement   (3)          -181.3   -33,063.2   +9.4      n/a        n/a       n/r       n/r
    7     scu              placement   (4)          -526.1   -76,030.1   +9.5      n/a        n/a       n/r       n/r
@@ -42,7 +43,8 @@ the next change; (5) the flow scripts that 4f01751 commits, with its
 cell-name fix in a copy of the synthesis script. n/r: not recorded before the
 next run replaced the report.
 At the top, area and utilization count standard cells over the die, without
-the tiles and SRAMs.
+the tiles and SRAMs. Run 4a is the tile as ``make ci`` placed it in a clean
+clone, after the synthesis script began to enumerate ABC's cell names.
 
 2 Records
 =========
