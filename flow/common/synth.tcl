@@ -91,8 +91,8 @@ foreach vt [lrange $vt_list 1 end] {
   lappend other_flavours -dont_use *_ASAP7_75t_$vt_suffix($vt)
 }
 # Kept modules named in area_map are mapped by ABC's default script with a
-# delay target. The speed script doubles the sponge (23,400 cells against
-# 11,400) where its round already has over 300 ps of slack.
+# delay target. In a synthesis of the sponge alone the speed script doubled
+# it (23,400 cells against 11,400).
 if {![info exists area_map]} {
   set area_map {}
 }
