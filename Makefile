@@ -46,6 +46,12 @@ define run_logged
 	echo "[$(notdir $(basename $(1)))] done in $$(( $$(date +%s) - start )) s, log $(1)"
 endef
 
+# Abstract and one timing view a session: $(1) prefix, $(2) stage, $(3) folder
+define write_views
+	$(foreach view,lef ss ff tt,$(call run_logged,$($(1)_OUT)/logs/$(3)_$(view).log,env $($(1)_ENV) VIEW=$(view) VIEW_STAGE=$(2) VIEW_FOLDER=$(3) $(OPENROAD) flow/common/views.tcl)
+)
+endef
+
 # ----------------------------------------------------------------------------
 # Level flow: synthesis, floorplan, power grid, placement, views
 # ----------------------------------------------------------------------------
@@ -56,8 +62,24 @@ FLOORPLAN_SCRIPTS := flow/common/kit.tcl flow/common/load.tcl flow/common/floorp
 PDN_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/pdn.tcl \
                      flow/common/supplies.tcl
 PLACE_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/place.tcl \
+                     flow/common/scan.tcl flow/common/pins.tcl \
+                     flow/common/report.tcl
+CTS_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/cts.tcl \
+                     flow/common/report.tcl
+ROUTE_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/route.tcl \
+                     flow/common/report.tcl
+FINAL_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/final.tcl \
                      flow/common/report.tcl
 VIEW_SCRIPTS      := flow/common/kit.tcl flow/common/load.tcl flow/common/views.tcl
+
+# Layout streaming: the platform's layer table, with the LEFs that the DEF
+# names, is written into the build folder for each level.
+PYTHON_EXE   ?= python3
+KIT_DIR      := $(FLOW_HOME)/platforms/asap7
+KIT_LYT      := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_LEFS     := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+KIT_GDS      := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # $(1) target prefix, $(2) design, $(3) settings folder, $(4) RTL files,
 # $(5) further inputs of every stage (views of hardened blocks, SRAMs)
@@ -98,15 +120,58 @@ $(BUILD)/$(2)/place.inputs: $(BUILD)/$(2)/pdn.odb FORCE
 $(BUILD)/$(2)/place.odb: $(BUILD)/$(2)/place.inputs
 	$$(call run_logged,$$($(1)_OUT)/logs/place.log,env $$($(1)_ENV) $(OPENROAD) flow/common/place.tcl)
 
-$(BUILD)/$(2)/views.inputs: $(BUILD)/$(2)/place.odb FORCE
+$(BUILD)/$(2)/cts.inputs: $(BUILD)/$(2)/place.odb FORCE
+	$$(call record_inputs,$$< $(CTS_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
+
+$(BUILD)/$(2)/cts.odb: $(BUILD)/$(2)/cts.inputs
+	$$(call run_logged,$$($(1)_OUT)/logs/cts.log,env $$($(1)_ENV) $(OPENROAD) flow/common/cts.tcl)
+
+$(BUILD)/$(2)/route.inputs: $(BUILD)/$(2)/cts.odb FORCE
+	$$(call record_inputs,$$< $(ROUTE_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
+
+$(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.inputs
+	$$(call run_logged,$$($(1)_OUT)/logs/route.log,env $$($(1)_ENV) $(OPENROAD) flow/common/route.tcl)
+
+$(BUILD)/$(2)/final.inputs: $(BUILD)/$(2)/route.odb FORCE
+	$$(call record_inputs,$$< $(FINAL_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
+
+$(BUILD)/$(2)/final.odb: $(BUILD)/$(2)/final.inputs
+	$$(call run_logged,$$($(1)_OUT)/logs/final.log,env $$($(1)_ENV) $(OPENROAD) flow/common/final.tcl)
+
+$(BUILD)/$(2)/klayout.lyt: $(KIT_LYT) $(5)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) --output $$@ \
+	  --lef-files $(KIT_TECH_LEF) $(KIT_LEFS) $$(filter %.lef,$(5)) --reference-dir $(BUILD)/$(2)
+
+$(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/klayout.lyt $$(filter %.gds,$(5))
+	$$(call run_logged,$$($(1)_OUT)/logs/gds.log,env GDS_ALLOW_EMPTY='$$($(1)_EMPTY_CELLS)' klayout -zz \
+	  -rd design_name=$(2) -rd in_def=$(BUILD)/$(2)/final.def \
+	  -rd in_files='$(KIT_GDS) $$(filter %.gds,$(5))' -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=$(BUILD)/$(2)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+$(1)-cts:   $(BUILD)/$(2)/cts.odb
+$(1)-route: $(BUILD)/$(2)/route.odb
+$(1)-final: $(BUILD)/$(2)/final.odb
+$(1)-gds:   $(BUILD)/$(2)/final.gds
+
+# Views of the routed block feed the top's flow. Views of the placed block
+# let the top's synthesis and early sign-off start before the tile is routed.
+$(BUILD)/$(2)/views.inputs: $(BUILD)/$(2)/final.odb FORCE
+	$$(call record_inputs,$$< $(VIEW_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
+
+$(BUILD)/$(2)/views_place.inputs: $(BUILD)/$(2)/place.odb FORCE
 	$$(call record_inputs,$$< $(VIEW_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
 
 # Each timing view has a session of its own
 $(BUILD)/$(2)/views/$(2).lef: $(BUILD)/$(2)/views.inputs
-	$$(call run_logged,$$($(1)_OUT)/logs/views_lef.log,env $$($(1)_ENV) VIEW=lef $(OPENROAD) flow/common/views.tcl)
-	$$(call run_logged,$$($(1)_OUT)/logs/views_ss.log,env $$($(1)_ENV) VIEW=ss $(OPENROAD) flow/common/views.tcl)
-	$$(call run_logged,$$($(1)_OUT)/logs/views_ff.log,env $$($(1)_ENV) VIEW=ff $(OPENROAD) flow/common/views.tcl)
-	$$(call run_logged,$$($(1)_OUT)/logs/views_tt.log,env $$($(1)_ENV) VIEW=tt $(OPENROAD) flow/common/views.tcl)
+	$$(call write_views,$(1),final,views)
+
+$(BUILD)/$(2)/views_place/$(2).lef: $(BUILD)/$(2)/views_place.inputs
+	$$(call write_views,$(1),place,views_place)
+
+.PHONY: $(1)-views-place
+$(1)-views-place: $(BUILD)/$(2)/views_place/$(2).lef
 
 .PHONY: $(1)-check-reports
 $(1)-check-reports: $(BUILD)/$(2)/place.odb
@@ -134,19 +199,22 @@ $(eval $(call level_flow,tile,scu_tile,flow/tile,$(TILE_RTL),))
 check-floorplan: $(BUILD)/scu_tile/place.odb
 	env $(tile_ENV) $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must reject a placed tile with one north pin a track off its partner
-BAD_FLOORPLAN_LOG := $(BUILD)/scu_tile/logs/check_floorplan_bad.log
+# The check must reject a placed tile with one north pin a track off its
+# partner, and one with a scan input moved off its chain
+BAD_FLOORPLAN_CASES := tile_misaligned_pin:pin_alignment tile_broken_chain:scan_chains
 
 check-floorplan-bad: $(BUILD)/scu_tile/place.odb
-	@echo 'env $(tile_ENV) FAULTS=tests/cases/tile_misaligned_pin.tcl $(OPENROAD) flow/check_floorplan.tcl'
-	@if env $(tile_ENV) FAULTS=tests/cases/tile_misaligned_pin.tcl \
-	    $(OPENROAD) flow/check_floorplan.tcl > $(BAD_FLOORPLAN_LOG) 2>&1; then \
-	  cat $(BAD_FLOORPLAN_LOG); echo "FAILED: check_floorplan passed a misaligned pin"; exit 1; \
-	fi
-	@if ! grep -A1 '^FAIL pin alignment' $(BAD_FLOORPLAN_LOG); then \
-	  cat $(BAD_FLOORPLAN_LOG); echo "FAILED: check_floorplan failed for another reason"; exit 1; \
-	fi
-	@echo "check-floorplan-bad: the misaligned pin was rejected as expected"
+	@for entry in $(BAD_FLOORPLAN_CASES); do \
+	  case=$${entry%%:*}; check=$${entry##*:}; log=$(BUILD)/scu_tile/logs/check_floorplan_$$case.log; \
+	  echo "env $(tile_ENV) FAULTS=tests/cases/$$case.tcl $(OPENROAD) flow/check_floorplan.tcl"; \
+	  if env $(tile_ENV) FAULTS=tests/cases/$$case.tcl $(OPENROAD) flow/check_floorplan.tcl > $$log 2>&1; then \
+	    cat $$log; echo "FAILED: check_floorplan passed $$case"; exit 1; \
+	  fi; \
+	  if ! grep -A1 "^FAIL $${check//_/ }" $$log; then \
+	    cat $$log; echo "FAILED: check_floorplan failed $$case for another reason"; exit 1; \
+	  fi; \
+	  echo "check-floorplan-bad: $$case was rejected as expected"; \
+	done
 
 # Placed tile with the registers of each unit in their own colour
 .PHONY: tile-picture
@@ -171,7 +239,7 @@ endif
 # ----------------------------------------------------------------------------
 # Stages not written yet
 # ----------------------------------------------------------------------------
-LATER_TARGETS := tile-cts tile-route tile-final tile-gds signoff
+LATER_TARGETS := signoff
 .PHONY: $(LATER_TARGETS)
 $(LATER_TARGETS):
 	@echo "FAILED: $@ is not part of the flow yet"; exit 1
@@ -192,7 +260,7 @@ unit:
 # The top is judged on its netlist, since its placement alone takes longer
 # than the whole of CI may, and its synthesis starts once the tile's views
 # exist.
-CI_TOP_EARLY := $(BUILD)/scu/synth.v
+CI_TOP_EARLY := $(BUILD)/scu_ci/synth.v
 
 # The tile flow, which the early runs and the floorplan check wait for, and
 # the top's mutants are the longest steps, so they start first.
@@ -234,6 +302,10 @@ ci-floorplan: check-floorplan check-floorplan-bad
 
 ci-tile-early: tile-early
 
-ci-top-early: tile-views
-	$(MAKE) --no-print-directory $(CI_TOP_EARLY)
-	$(SIGNOFF) run -j $(THREADS) signoff/scu.toml --early $(CI_TOP_EARLY)
+# The top's early run takes the placed tile's views, so that CI needs no
+# routed tile.
+CI_TILE_VIEWS := $(BUILD)/scu_tile/views_place
+
+ci-top-early: tile-views-place
+	$(MAKE) --no-print-directory TOP_OUT=$(BUILD)/scu_ci TILE_VIEWS=$(CI_TILE_VIEWS) $(CI_TOP_EARLY)
+	$(SIGNOFF) run -j $(THREADS) -D tile_views=$(CI_TILE_VIEWS) signoff/scu.toml --early $(CI_TOP_EARLY)

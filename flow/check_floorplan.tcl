@@ -6,6 +6,7 @@ source flow/common/kit.tcl
 source $::env(LEVEL_DIR)/design.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 source flow/common/pins.tcl
+source flow/common/scan.tcl
 
 set_thread_count $::env(THREADS)
 set build_dir $::env(BUILD_DIR)
@@ -324,11 +325,6 @@ foreach inst [$block getInsts] {
   if {[source_net [[$inst findITerm SE] getNet]] ne $enable_net} {
     lappend faults "[$inst getName] SE is not on $scan_enable_port"
   }
-  # Chains are stitched after placement; until then SI sits on the flop's QN
-  set own_output [[$inst findITerm QN] getNet]
-  if {$own_output eq "NULL" || [source_net [[$inst findITerm SI] getNet]] ne $own_output} {
-    lappend faults "[$inst getName] SI is not on its own QN"
-  }
 }
 foreach port {scan_in scan_out} {
   set bits [llength [port_names $port*]]
@@ -336,7 +332,87 @@ foreach port {scan_in scan_out} {
     lappend faults "$port has $bits bits for $scan_chains chains"
   }
 }
-verdict scan $faults "$flops scan flops on $scan_enable_port, $scan_chains chain ports, chains not stitched yet"
+verdict "scan flops" $faults "$flops scan flops on $scan_enable_port, $scan_chains chain ports"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Scan inputs and output ports reached from a net, through buffers
+proc chain_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[chain_loads [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  return $found
+}
+
+set faults {}
+array set domain_of {}
+foreach domain $scan_domains {
+  lassign $domain clock heads tails
+  foreach inst [scan_flops_of_clock $clock] {
+    set domain_of([$inst getName]) $clock
+  }
+}
+array set on_chain {}
+set lengths {}
+foreach domain $scan_domains {
+  lassign $domain clock heads tails
+  foreach head $heads tail $tails {
+    set net [[$block findBTerm $head] getNet]
+    set length 0
+    set last ""
+    while 1 {
+      set loads [chain_loads $net]
+      if {[llength $loads] != 1} {
+        lappend faults "chain $head: [llength $loads] scan loads after [expr {$last eq {} ? $head : [$last getName]}]"
+        break
+      }
+      lassign [lindex $loads 0] kind item
+      if {$kind eq "port"} {
+        if {$item ne $tail} {
+          lappend faults "chain $head ends on $item, not $tail"
+        }
+        break
+      }
+      set name [$item getName]
+      if {[info exists on_chain($name)]} {
+        lappend faults "chain $head meets $name a second time"
+        break
+      }
+      set on_chain($name) $head
+      if {![info exists domain_of($name)] || $domain_of($name) ne $clock} {
+        lappend faults "chain $head of $clock holds $name of another clock"
+      }
+      set last $item
+      incr length
+      set net [[$item findITerm QN] getNet]
+    }
+    if {$last ne "" && [string match *stage1_reg [$last getName]]} {
+      lappend faults "chain $head ends on the synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+  }
+}
+if {[array size on_chain] != $flops} {
+  lappend faults "[array size on_chain] of $flops scan flops are on a chain"
+}
+verdict "scan chains" $faults "[llength $lengths] chains of $lengths flops, one clock each"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -3,6 +3,9 @@
 include = "signoff/scu.limits.toml"
 design = "designs/scu.json"
 
+[vars]
+tile_views = "build/scu_tile/views"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -26,10 +29,20 @@ sdc  = ["flow/top/scu_shift.sdc"]
 
 [[macro]]
 name = "scu_tile"
-lef  = "build/scu_tile/views/scu_tile.lef"
-lib  = { slow = "build/scu_tile/views/scu_tile_ss.lib", typical = "build/scu_tile/views/scu_tile_tt.lib", fast = "build/scu_tile/views/scu_tile_ff.lib" }
+lef  = "$tile_views/scu_tile.lef"
+lib  = { slow = "$tile_views/scu_tile_ss.lib", typical = "$tile_views/scu_tile_tt.lib", fast = "$tile_views/scu_tile_ff.lib" }
 
 [[allow]]
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the slave takes SEQ like NONSEQ, since every register transfer is a single word"
+
+[[coverage.exclude]]
+module = "scu"
+text   = ["if (6'(due) > due_next)"]
+reason = "The feeders start one cycle apart from column 0 eastwards, so a later column of a row never takes its last read beat of a pass before an earlier column, and the chain-end schedule check never keeps the earlier due cycle."
+
+[[coverage.exclude]]
+module = "scu_sequencer"
+text   = ["if (loop_count != 8'hFF)"]
+reason = "The challenge loop takes a fixed 38 cycles from the join to tile r1c3, so its counter never saturates at 255."

@@ -28,6 +28,17 @@ proc read_timing_views {corner} {
   }
 }
 
+# Slow and fast corners in one session, for repair after the clock tree
+proc read_corner_views {corners} {
+  global vt_list macro_liberty
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [kit_liberty_files $corner $vt_list] $macro_liberty($corner)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc read_checkpoint {name} {
   global build_dir
   read_db $build_dir/$name.odb

@@ -4,6 +4,8 @@
 
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
 
 read_timing_views ss
 read_checkpoint pdn
@@ -16,6 +18,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+foreach domain $scan_domains {
+  lassign $domain clock heads tails
+  puts "Scan chains of $clock: [stitch_scan_chains $clock $heads $tails $scan_column_um] flops"
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers and electrical repair

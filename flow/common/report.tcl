@@ -92,3 +92,31 @@ proc report_physical_checks {stage} {
   puts $file "illegal macros $illegal"
   close $file
 }
+
+# Setup at the slow corner and hold at the fast one, with the worst paths
+proc scene_slack_ps {scene side} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
+}
+
+proc report_corner_summary {stage} {
+  global report_dir
+  set file $report_dir/${stage}_corners.rpt
+  set out [open $file w]
+  set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}]
+  puts $out [format "setup ss wns %.1f tns %.1f" [scene_slack_ps ss max] $tns]
+  puts $out [format "hold  ff wns %.1f" [scene_slack_ps ff min]]
+  puts $out [format "hold  ss wns %.1f" [scene_slack_ps ss min]]
+  close $out
+  report_checks -scenes ss -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -scenes ff -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $file
+}
+
+proc report_clock_tree_summary {stage} {
+  global report_dir
+  set file $report_dir/${stage}_clock.rpt
+  report_clock_skew -setup -scenes ss -digits 1 > $file
+  report_clock_skew -hold -scenes ff -digits 1 >> $file
+  report_clock_min_period >> $file
+}

@@ -44,3 +44,153 @@ proc swap_scan_flops {enable_port} {
   }
   return $swapped
 }
+
+# ----------------------------------------------------------------------------
+# Chain stitching by location
+# ----------------------------------------------------------------------------
+
+# Scan flops whose clock comes from a port, through clock gates only
+proc scan_flops_of_clock {clock_port} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm $clock_port] getNet]]
+  set flops {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "CLK"} {
+        lappend flops $inst
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+# Serpentine order over columns of a given width, up one column, down the next
+proc serpentine_order {flops column_um} {
+  set column [dbu $column_um]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set index [expr {$x / $column}]
+    set key [expr {$index % 2 ? -$y : $y}]
+    lappend keyed [list $index $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# A synchronizer's first stage may not end a chain, where its output would
+# leave the domain without the second stage
+proc chain_tail_allowed {inst} {
+  return [expr {![string match *stage1_reg [$inst getName]]}]
+}
+
+# The port net of a chain's end, freed from any constant that drove it
+proc chain_output_net {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set used 0
+      foreach term [$driver getITerms] {
+        if {[[$term getMTerm] getSigType] ni {POWER GROUND} && [$term getNet] ne "NULL"} {
+          incr used
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  if {[llength [$net getITerms]]} {
+    $bterm disconnect
+    set net [odb::dbNet_create $block [regsub -all {[][]} $port _]chain]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Splits a clock domain's flops into segments, one a chain, and threads each
+# segment from its head port. Sinks already on a head port's net (a macro's
+# chain) move behind the segment; with none, the segment ends on its tail
+# port. Returns the chain lengths.
+proc stitch_scan_chains {clock_port head_ports tail_ports column_um} {
+  set block [ord::get_db_block]
+  set flops [serpentine_order [scan_flops_of_clock $clock_port] $column_um]
+  set count [llength $head_ports]
+  set size [expr {int(ceil([llength $flops] / double($count)))}]
+
+  # Heads sorted by x take the segments in serpentine order
+  set keyed {}
+  foreach head $head_ports tail $tail_ports {
+    set bterm [$block findBTerm $head]
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend keyed [list $x $head $tail]
+  }
+
+  set lengths {}
+  set start 0
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lassign $entry x head tail
+    set segment [lrange $flops $start [expr {$start + $size - 1}]]
+    incr start $size
+
+    for {set index [expr {[llength $segment] - 1}]} {$index > 0} {incr index -1} {
+      if {[chain_tail_allowed [lindex $segment $index]]} {
+        break
+      }
+    }
+    set segment [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
+
+    set head_net [[$block findBTerm $head] getNet]
+    set onward {}
+    foreach iterm [$head_net getITerms] {
+      lappend onward $iterm
+    }
+
+    set previous $head_net
+    foreach inst $segment {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    if {[llength $onward]} {
+      foreach iterm $onward {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+    } else {
+      set tail_net [chain_output_net $tail]
+      set last [lindex $segment end]
+      set qn [$last findITerm QN]
+      foreach iterm [$tail_net getITerms] {
+        error "tail net of $tail still has [[$iterm getInst] getName]"
+      }
+      # The flop's own output net keeps its loads, and a buffer carries it
+      # to the port, so the port net has one driver
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell BUFx2 [lindex $::vt_list 0]]] \
+        [regsub -all {[][]} $tail _]chain_buffer]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $tail_net
+      lassign [$last getLocation] lx ly
+      $buffer setLocation $lx $ly
+      $buffer setPlacementStatus PLACED
+    }
+    lappend lengths [llength $segment]
+  }
+  return $lengths
+}

@@ -28,6 +28,12 @@ set placed_utilization_max_pct  70
 # ----------------------------------------------------------------------------
 set scan_enable_port            scan_en
 set scan_chains                 2
+set scan_column_um              10.0
+
+# Clock, head ports and tail ports of each domain's chains
+set scan_domains {
+  {core_clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}
+}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -64,3 +70,14 @@ set strap_m6                    {0.288 0.096 5.4 0.513}
 set min_routing_layer           M2
 set max_routing_layer           M6
 set place_density               0.68
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set min_clock_layer             M4
+set clock_root_buffer           BUFx12
+set clock_buffers               {BUFx4 BUFx8}
+set clock_cluster_size          16
+set clock_cluster_diameter_um   30
+set setup_margin_ps             10
+set hold_margin_ps              15

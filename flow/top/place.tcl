@@ -4,6 +4,8 @@
 
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
 
 read_timing_views ss
 read_checkpoint pdn
@@ -181,6 +183,14 @@ global_placement -timing_driven -density $place_density
 
 foreach box $blockages {
   odb::dbBlockage_create $block {*}$box
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+foreach domain $scan_domains {
+  lassign $domain clock heads tails
+  puts "Scan chains of $clock: [stitch_scan_chains $clock $heads $tails $scan_column_um] flops"
 }
 
 # ----------------------------------------------------------------------------

@@ -9,9 +9,19 @@
 set keepouts           {{0 0 40 40}}
 set macro_orientations {R0 MY}
 set scan_chains        9
+set scan_column_um     10.0
 set tap_distance_um    25
 set macro_halo_um      2.0
 set scan_enable_port   scan_en
+
+# Clock, head ports and tail ports of each domain's chains. Each core_clk
+# segment runs ahead of its tile's two chains, which end on scan_out.
+set scan_domains {
+  {core_clk
+    {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+    {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}}
+  {fabric_clk {scan_in[8]} {scan_out[8]}}
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -61,7 +61,8 @@ $(TOP_OUT)/pdn.odb: $(TOP_OUT)/pdn.inputs
 # Placement and reports
 # ----------------------------------------------------------------------------
 $(TOP_OUT)/place.inputs: $(TOP_OUT)/pdn.odb FORCE
-	$(call record_inputs,$< flow/top/place.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+	$(call record_inputs,$< flow/top/place.tcl flow/common/report.tcl flow/common/scan.tcl \
+	  flow/common/pins.tcl $(TOP_SDC) $(TOP_COMMON))
 
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.inputs
 	$(call run_logged,$(TOP_OUT)/logs/place.log,env $(TOP_ENV) $(TOP_OPENROAD) flow/top/place.tcl)
