@@ -17,7 +17,8 @@ name = "fakeram_256x128"
 
 [files]
 synth = "build/scu/synth.v"
-odb   = "build/scu/place.odb"
+odb   = "build/scu/final.odb"
+gds   = "build/scu/final.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +31,7 @@ sdc  = ["flow/top/scu_shift.sdc"]
 [[macro]]
 name = "scu_tile"
 lef  = "$tile_views/scu_tile.lef"
+gds  = "build/scu_tile/final.gds"
 lib  = { slow = "$tile_views/scu_tile_ss.lib", typical = "$tile_views/scu_tile_tt.lib", fast = "$tile_views/scu_tile_ff.lib" }
 
 [[allow]]

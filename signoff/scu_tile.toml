@@ -14,7 +14,8 @@ name = "fakeram_256x128"
 
 [files]
 synth = "build/scu_tile/synth.v"
-odb   = "build/scu_tile/place.odb"
+odb   = "build/scu_tile/final.odb"
+gds   = "build/scu_tile/final.gds"
 
 [[mode]]
 name = "func"

@@ -20,6 +20,7 @@ set_wire_rc -clock -layer M5
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_flavour [lindex $vt_list 0]
+before_clock_tree
 clock_tree_synthesis \
   -root_buf [kit_cell $clock_root_buffer $clock_flavour] \
   -buf_list [lmap cell $clock_buffers {kit_cell $cell $clock_flavour}] \
@@ -27,7 +28,8 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter_um
 repair_clock_nets
-detailed_placement
+after_clock_tree
+legalize_cells
 
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints take again now that the tree is built.
@@ -43,7 +45,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-detailed_placement
+legalize_cells
 check_placement -verbose
 global_connect
 

@@ -54,3 +54,17 @@ proc write_checkpoint {name} {
   global build_dir
   write_db $build_dir/$name.odb
 }
+
+# ----------------------------------------------------------------------------
+# Level hooks
+# ----------------------------------------------------------------------------
+proc legalize_cells {} {
+  detailed_placement
+}
+
+proc before_clock_tree {} {}
+proc after_clock_tree {} {}
+
+if {[file exists $::env(LEVEL_DIR)/hooks.tcl]} {
+  source $::env(LEVEL_DIR)/hooks.tcl
+}

@@ -32,7 +32,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 global_route -start_incremental
-detailed_placement
+legalize_cells
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing

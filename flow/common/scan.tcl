@@ -94,30 +94,40 @@ proc chain_tail_allowed {inst} {
   return [expr {![string match *stage1_reg [$inst getName]]}]
 }
 
-# The port net of a chain's end, freed from any constant that drove it
+# The port net of a chain's end. A constant that drove the port alone is
+# removed; a net that the port shares with other loads keeps its driver and
+# the port moves to a net of its own.
 proc chain_output_net {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
+  set drivers {}
+  set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      $iterm disconnect
-      set used 0
-      foreach term [$driver getITerms] {
-        if {[[$term getMTerm] getSigType] ni {POWER GROUND} && [$term getNet] ne "NULL"} {
-          incr used
-        }
-      }
-      if {!$used} {
-        odb::dbInst_destroy $driver
-      }
+      lappend drivers $iterm
+    } else {
+      incr loads
     }
   }
-  if {[llength [$net getITerms]]} {
+  if {$loads || [llength [$net getBTerms]] > 1} {
     $bterm disconnect
     set net [odb::dbNet_create $block [regsub -all {[][]} $port _]chain]
     $bterm connect $net
+    return $net
+  }
+  foreach iterm $drivers {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach term [$driver getITerms] {
+      if {[[$term getMTerm] getSigType] ni {POWER GROUND} && [$term getNet] ne "NULL"} {
+        incr used
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $driver
+    }
   }
   return $net
 }

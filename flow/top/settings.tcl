@@ -51,3 +51,20 @@ set min_routing_layer    M2
 set max_routing_layer    M7
 set place_density        0.70
 set max_displacement_um  {60 60}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set min_clock_layer            M4
+set clock_root_buffer          BUFx12
+set clock_buffers              {BUFx4 BUFx8}
+set clock_cluster_size         16
+set clock_cluster_diameter_um  30
+set setup_margin_ps            10
+set hold_margin_ps             10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Layers and the share of their tracks that global routing leaves free
+set route_adjustments {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}

@@ -15,10 +15,11 @@ TOP_OUT      ?= $(BUILD)/scu
 TOP_THREADS  := 4
 TOP_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS)
 TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
-TOP_COMMON   := flow/common/kit.tcl flow/common/load.tcl flow/top/design.tcl flow/top/settings.tcl $(TOP_MACROS)
+TOP_COMMON   := flow/common/kit.tcl flow/common/load.tcl flow/top/design.tcl flow/top/settings.tcl \
+                flow/top/hooks.tcl $(TOP_MACROS)
 TOP_SDC      := flow/top/scu_func.sdc flow/top/scu_shift.sdc
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-report top-image top-early top-check-reports top-views
+.PHONY: top-synth top-floorplan top-pdn top-place top-report top-image top-early top-check-reports
 top-synth:     $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/floorplan.odb
 top-pdn:       $(TOP_OUT)/pdn.odb
@@ -74,6 +75,52 @@ top-check-reports: $(TOP_OUT)/place.odb
 	python3 flow/common/check_reports.py $(TOP_OUT)
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ----------------------------------------------------------------------------
+# Routing runs on eight threads, since it starts when the tile is done.
+TOP_ROUTE_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=8 TILE_VIEWS=$(TILE_VIEWS)
+TOP_ROUTE_OPENROAD := openroad -exit -no_init -no_splash -threads 8
+
+$(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
+	$(call record_inputs,$< flow/common/cts.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.inputs
+	$(call run_logged,$(TOP_OUT)/logs/cts.log,env $(TOP_ENV) $(TOP_OPENROAD) flow/common/cts.tcl)
+
+$(TOP_OUT)/route.inputs: $(TOP_OUT)/cts.odb FORCE
+	$(call record_inputs,$< flow/common/route.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+
+$(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
+	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/route.tcl)
+
+$(TOP_OUT)/final.inputs: $(TOP_OUT)/route.odb FORCE
+	$(call record_inputs,$< flow/common/final.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/final.inputs
+	$(call run_logged,$(TOP_OUT)/logs/final.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/final.tcl)
+
+# The SRAMs have no layout in the kit and stay empty cells in the GDS
+TOP_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/scu_tile.lef
+TILE_GDS := $(BUILD)/scu_tile/final.gds
+
+$(TOP_OUT)/klayout.lyt: $(KIT_LYT) $(TOP_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) --output $@ \
+	  --lef-files $(KIT_TECH_LEF) $(KIT_LEFS) $(TOP_LEFS) --reference-dir $(TOP_OUT)
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(TILE_GDS)
+	$(call run_logged,$(TOP_OUT)/logs/gds.log,env GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz \
+	  -rd design_name=scu -rd in_def=$(TOP_OUT)/final.def \
+	  -rd in_files='$(KIT_GDS) $(TILE_GDS)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+.PHONY: top-cts top-route top-final top-gds
+top-cts:   $(TOP_OUT)/cts.odb
+top-route: $(TOP_OUT)/route.odb
+top-final: $(TOP_OUT)/final.odb
+top-gds:   $(TOP_OUT)/final.gds
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 $(TOP_OUT)/place.png: $(TOP_OUT)/place.odb flow/top/image.tcl flow/top/image.py
@@ -87,5 +134,3 @@ $(TOP_OUT)/place.png: $(TOP_OUT)/place.odb flow/top/image.tcl flow/top/image.py
 top-early: $(TOP_OUT)/place.odb
 	$(SIGNOFF) run signoff/scu.toml --early $(TOP_OUT)/place.odb
 
-top-views:
-	@echo "FAILED: $@ is not part of the flow yet"; exit 1
