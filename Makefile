@@ -66,8 +66,9 @@ PLACE_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/place.
                      flow/common/report.tcl
 CTS_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/cts.tcl \
                      flow/common/report.tcl
-ROUTE_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/route.tcl \
+GRT_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/global_route.tcl \
                      flow/common/report.tcl
+ROUTE_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/route.tcl
 FINAL_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/final.tcl \
                      flow/common/report.tcl
 VIEW_SCRIPTS      := flow/common/kit.tcl flow/common/load.tcl flow/common/views.tcl
@@ -126,8 +127,14 @@ $(BUILD)/$(2)/cts.inputs: $(BUILD)/$(2)/place.odb FORCE
 $(BUILD)/$(2)/cts.odb: $(BUILD)/$(2)/cts.inputs
 	$$(call run_logged,$$($(1)_OUT)/logs/cts.log,env $$($(1)_ENV) $(OPENROAD) flow/common/cts.tcl)
 
-$(BUILD)/$(2)/route.inputs: $(BUILD)/$(2)/cts.odb FORCE
-	$$(call record_inputs,$$< $(ROUTE_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
+$(BUILD)/$(2)/global_route.inputs: $(BUILD)/$(2)/cts.odb FORCE
+	$$(call record_inputs,$$< $(GRT_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
+
+$(BUILD)/$(2)/global_route.odb: $(BUILD)/$(2)/global_route.inputs
+	$$(call run_logged,$$($(1)_OUT)/logs/global_route.log,env $$($(1)_ENV) $(OPENROAD) flow/common/global_route.tcl)
+
+$(BUILD)/$(2)/route.inputs: $(BUILD)/$(2)/global_route.odb FORCE
+	$$(call record_inputs,$$< $(ROUTE_SCRIPTS) $$($(1)_SET))
 
 $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.inputs
 	$$(call run_logged,$$($(1)_OUT)/logs/route.log,env $$($(1)_ENV) $(OPENROAD) flow/common/route.tcl)
@@ -149,8 +156,9 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/klayout.lyt $$(fi
 	  -rd out_file=$$@ -rd tech_file=$(BUILD)/$(2)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds
 $(1)-cts:   $(BUILD)/$(2)/cts.odb
+$(1)-global-route: $(BUILD)/$(2)/global_route.odb
 $(1)-route: $(BUILD)/$(2)/route.odb
 $(1)-final: $(BUILD)/$(2)/final.odb
 $(1)-gds:   $(BUILD)/$(2)/final.gds

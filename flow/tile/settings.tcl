@@ -81,3 +81,9 @@ set clock_cluster_size          16
 set clock_cluster_diameter_um   30
 set setup_margin_ps             10
 set hold_margin_ps              15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Layers and the share of their tracks that global routing leaves free
+set route_adjustments {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10}

@@ -87,8 +87,14 @@ $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.inputs
 	$(call run_logged,$(TOP_OUT)/logs/cts.log,env $(TOP_ENV) $(TOP_OPENROAD) flow/common/cts.tcl)
 
-$(TOP_OUT)/route.inputs: $(TOP_OUT)/cts.odb FORCE
-	$(call record_inputs,$< flow/common/route.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+$(TOP_OUT)/global_route.inputs: $(TOP_OUT)/cts.odb FORCE
+	$(call record_inputs,$< flow/common/global_route.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+
+$(TOP_OUT)/global_route.odb: $(TOP_OUT)/global_route.inputs
+	$(call run_logged,$(TOP_OUT)/logs/global_route.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/global_route.tcl)
+
+$(TOP_OUT)/route.inputs: $(TOP_OUT)/global_route.odb FORCE
+	$(call record_inputs,$< flow/common/route.tcl $(TOP_COMMON))
 
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
 	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/route.tcl)
@@ -114,8 +120,9 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(TILE_GDS)
 	  -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-global-route top-route top-final top-gds
 top-cts:   $(TOP_OUT)/cts.odb
+top-global-route: $(TOP_OUT)/global_route.odb
 top-route: $(TOP_OUT)/route.odb
 top-final: $(TOP_OUT)/final.odb
 top-gds:   $(TOP_OUT)/final.gds

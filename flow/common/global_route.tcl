@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : global routing with repair on its parasitics
+# ----------------------------------------------------------------------------
+
+source flow/common/load.tcl
+source flow/common/report.tcl
+
+read_corner_views {ss ff}
+read_checkpoint cts
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+apply_cell_rules
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+global_route -start_incremental
+legalize_cells
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_corner_summary global_route
+write_checkpoint global_route
