@@ -65,6 +65,9 @@ SYSTEM_CASES = [
     ("back2back_b",  3, 300,      random_table,  None),
     ("small_seed",   4, 400,      random_table,  [0xFFFFFFFF] * 8),
     ("reset_values", 12, 1201,     random_table,  [0] * 8),
+    # Seed word 194 gives round 1 the squeeze 0xf3ab024023e395c2, which the
+    # unit's challenge reduction folds below zero before its last correction
+    ("challenge_low", 3, 700,      random_table,  [194] + [0] * 7),
 ]
 
 

@@ -1374,6 +1374,10 @@ module scu_tb;
     full_rate_check = 1'b1;
     check_status_cycles = 1'b1;
     do_run("extreme");
+
+    // Squeeze whose reduction to r_1 takes the final +p correction
+    do_run("challenge_low");
+
     full_rate_check = 1'b0;
     check_status_cycles = 1'b0;
     gap_mode = GAP_ODD;
