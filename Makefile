@@ -69,6 +69,8 @@ CTS_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/cts.tc
 GRT_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/global_route.tcl \
                      flow/common/report.tcl
 ROUTE_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/route.tcl
+ECO_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/eco.tcl \
+                     flow/common/extract.tcl flow/common/report.tcl
 FINAL_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/final.tcl \
                      flow/common/report.tcl
 VIEW_SCRIPTS      := flow/common/kit.tcl flow/common/load.tcl flow/common/views.tcl
@@ -139,7 +141,14 @@ $(BUILD)/$(2)/route.inputs: $(BUILD)/$(2)/global_route.odb FORCE
 $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.inputs
 	$$(call run_logged,$$($(1)_OUT)/logs/route.log,env $$($(1)_ENV) $(OPENROAD) flow/common/route.tcl)
 
-$(BUILD)/$(2)/final.inputs: $(BUILD)/$(2)/route.odb FORCE
+$(BUILD)/$(2)/eco.inputs: $(BUILD)/$(2)/route.odb FORCE
+	$$(call record_inputs,$$< $(ECO_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
+
+$(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/eco.inputs
+	$$(call run_logged,$$($(1)_OUT)/logs/extract_route.log,env $$($(1)_ENV) CHECKPOINT=route $(OPENROAD) flow/common/extract.tcl)
+	$$(call run_logged,$$($(1)_OUT)/logs/eco.log,env $$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl)
+
+$(BUILD)/$(2)/final.inputs: $(BUILD)/$(2)/eco.odb FORCE
 	$$(call record_inputs,$$< $(FINAL_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
 
 $(BUILD)/$(2)/final.odb: $(BUILD)/$(2)/final.inputs
@@ -156,9 +165,10 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/klayout.lyt $$(fi
 	  -rd out_file=$$@ -rd tech_file=$(BUILD)/$(2)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts:   $(BUILD)/$(2)/cts.odb
 $(1)-global-route: $(BUILD)/$(2)/global_route.odb
+$(1)-eco:   $(BUILD)/$(2)/eco.odb
 $(1)-route: $(BUILD)/$(2)/route.odb
 $(1)-final: $(BUILD)/$(2)/final.odb
 $(1)-gds:   $(BUILD)/$(2)/final.gds
@@ -251,16 +261,37 @@ SIGNOFF_OWN := check-floorplan check-floorplan-bad check-flat-timing check-skew 
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:
-	$(MAKE) --no-print-directory signoff-tile
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN)
-	@echo "signoff: both levels run, own checks passed"
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed (see above)"; exit 1; fi; \
+	echo "signoff: both levels run, own checks passed"
 
 signoff-tile: tile-gds tile-views
 	$(SIGNOFF) run -j $(THREADS) signoff/scu_tile.toml
 
 signoff-top: top-gds
 	$(SIGNOFF) run -j $(THREADS) signoff/scu.toml
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty, netlist, parasitics and constraints of each level, in
+# one folder for chip integration
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: tile-gds tile-views top-gds top-views
+	mkdir -p $(HANDOFF)/scu_tile $(HANDOFF)/scu
+	cp $(BUILD)/scu_tile/final.gds $(BUILD)/scu_tile/final.v $(BUILD)/scu_tile/final.spef $(HANDOFF)/scu_tile/
+	cp $(BUILD)/scu_tile/views/scu_tile.lef $(BUILD)/scu_tile/views/scu_tile_ss.lib \
+	  $(BUILD)/scu_tile/views/scu_tile_ff.lib $(BUILD)/scu_tile/views/scu_tile_tt.lib $(HANDOFF)/scu_tile/
+	cp flow/tile/scu_tile_func.sdc flow/tile/scu_tile_shift.sdc $(HANDOFF)/scu_tile/
+	cp $(BUILD)/scu/final.gds $(BUILD)/scu/final.v $(BUILD)/scu/final.spef $(HANDOFF)/scu/
+	cp $(BUILD)/scu/views/scu.lef $(BUILD)/scu/views/scu_ss.lib $(BUILD)/scu/views/scu_ff.lib \
+	  $(BUILD)/scu/views/scu_tt.lib $(HANDOFF)/scu/
+	cp flow/top/scu_func.sdc flow/top/scu_shift.sdc $(HANDOFF)/scu/
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -283,7 +314,8 @@ CI_TOP_EARLY := $(BUILD)/scu_ci/synth.v
 # The tile flow, which the early runs and the floorplan check wait for, and
 # the top's mutants are the longest steps, so they start first.
 CI_STEPS := ci-lock ci-tile-reports ci-mutants-top ci-function-tile ci-function-top \
-            ci-mutants-tile ci-unit ci-model ci-floorplan ci-tile-early ci-top-early
+            ci-mutants-tile ci-coverage-tile ci-coverage-top ci-unit ci-model ci-floorplan \
+            ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -308,6 +340,14 @@ ci-mutants-tile:
 ci-mutants-top:
 	$(SIGNOFF) run -j $(THREADS) signoff/scu.toml --only mutants \
 	  --out $(BUILD)/signoff/scu.mutants
+
+ci-coverage-tile:
+	$(SIGNOFF) run -j $(THREADS) signoff/scu_tile.toml --only coverage \
+	  --out $(BUILD)/signoff/scu_tile.coverage
+
+ci-coverage-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/scu.toml --only coverage \
+	  --out $(BUILD)/signoff/scu.coverage
 
 ci-unit: unit
 

@@ -167,6 +167,37 @@ in each tile. The minimum reset length, 16 core_clk cycles and 4 fabric_clk
 cycles, covers the two-flop synchronizers, both reset stages and one gated
 clock edge, with margin.
 
+4.1 Scan chains
+---------------
+
+Scan flops replace the synthesized flops at the floorplan, and the chains are
+stitched after global placement in a serpentine over 10 um columns, so each
+chain runs through neighbouring flops. ASAP7's scan flop has only an inverted
+output, so every stage inverts. The chains are listed in the following table.
+
+=========  ==========  =================================================  ===========
+Level      Chain       Contents, from scan_in to scan_out                 Clock
+=========  ==========  =================================================  ===========
+scu_tile   0, 1        half of the tile's 1,962 flops each (981)          core_clk
+scu        0 to 7      one eighth of the top's core_clk flops, then the   core_clk
+                       two chains of one tile
+scu        8           every fabric_clk flop                              fabric_clk
+=========  ==========  =================================================  ===========
+
+No chain ends on a synchronizer's first stage. A constant output that the RTL
+ties low for scan_out keeps its own driver when the port moves to the chain.
+
+4.2 Clock trees
+---------------
+
+Each level builds its tree after placement, with BUFx12 at the root and BUFx4
+and BUFx8 in LVT below, clusters of at most 16 sinks within 30 um, and clock
+wires estimated on M5. Clock gates take their clock from the tree like any
+sink. At the top, the tiles are macro sinks whose insertion delay comes from
+their timing views, and the SRAMs' clock pins are taken off the net while the
+tree is built and then hung on the nearest leaf of the ungated register tree,
+so that they are clocked with the flops that they exchange data with.
+
 5 Floorplan
 ===========
 

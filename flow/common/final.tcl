@@ -6,14 +6,20 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 
 read_corner_views {ss ff}
-read_checkpoint route
+read_checkpoint eco
 apply_cell_rules
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-set fill_flavour [lindex $vt_list 0]
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {kit_cell $cell $fill_flavour}]
+# Rows of each threshold flavour take fill cells of their own flavour
+set fill_cells {}
+foreach flavour $vt_list {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells [kit_cell $cell $flavour]
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -22,7 +22,8 @@ set sram_liberty $kit_lib_dir/fakeram_256x128.lib
 
 array set macro_liberty [list \
   ss [list $sram_liberty $tile_views/scu_tile_ss.lib] \
-  ff [list $sram_liberty $tile_views/scu_tile_ff.lib]]
+  ff [list $sram_liberty $tile_views/scu_tile_ff.lib] \
+  tt [list $sram_liberty $tile_views/scu_tile_tt.lib]]
 set macro_lefs [list $kit_dir/lef/fakeram_256x128.lef $tile_views/scu_tile.lef]
 
 # ----------------------------------------------------------------------------

@@ -99,7 +99,14 @@ $(TOP_OUT)/route.inputs: $(TOP_OUT)/global_route.odb FORCE
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
 	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/route.tcl)
 
-$(TOP_OUT)/final.inputs: $(TOP_OUT)/route.odb FORCE
+$(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb FORCE
+	$(call record_inputs,$< flow/common/eco.tcl flow/common/extract.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.inputs
+	$(call run_logged,$(TOP_OUT)/logs/extract_route.log,env $(TOP_ROUTE_ENV) CHECKPOINT=route $(TOP_ROUTE_OPENROAD) flow/common/extract.tcl)
+	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/eco.tcl)
+
+$(TOP_OUT)/final.inputs: $(TOP_OUT)/eco.odb FORCE
 	$(call record_inputs,$< flow/common/final.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.inputs
@@ -120,7 +127,19 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(TOP_OUT)/klayout.lyt $(TILE_GDS)
 	  -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
-.PHONY: top-cts top-global-route top-route top-final top-gds
+# The unit's own abstract and timing views, one corner a session
+$(TOP_OUT)/views.inputs: $(TOP_OUT)/final.odb FORCE
+	$(call record_inputs,$< flow/common/views.tcl $(TOP_SDC) $(TOP_COMMON))
+
+top_OUT := $(TOP_OUT)
+top_ENV := $(TOP_ENV)
+
+$(TOP_OUT)/views/scu.lef: $(TOP_OUT)/views.inputs
+	$(call write_views,top,final,views)
+
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-views
+top-eco: $(TOP_OUT)/eco.odb
+top-views: $(TOP_OUT)/views/scu.lef
 top-cts:   $(TOP_OUT)/cts.odb
 top-global-route: $(TOP_OUT)/global_route.odb
 top-route: $(TOP_OUT)/route.odb

@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : hold repair on the routed block, on extracted parasitics
+# ----------------------------------------------------------------------------
+
+source flow/common/load.tcl
+source flow/common/report.tcl
+
+read_corner_views {ss ff}
+read_checkpoint route
+apply_cell_rules
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+read_spef $build_dir/route.spef
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+report_corner_summary eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Routing moved the clock arrivals some picoseconds from the estimates that
+# the tree's hold repair used. Only new buffers may move, and only nets whose
+# pins changed lose their wires.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+# The margin leaves room for the few picoseconds that flat timing reads hold
+# worse than the level alone.
+set eco_hold_margin_ps 12
+
+set block  [ord::get_db_block]
+set before [net_pins]
+set fixed  {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin_ps -allow_setup_violations
+legalize_cells
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+set changed 0
+dict for {name pins} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "Nets rerouted: $changed"
+# The routed wires already fill the grid's capacity in places, so the
+# new nets are guided through any overflow and the detailed router settles it.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas -report_file $report_dir/eco_antennas.rpt
+
+write_checkpoint eco

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# flat_slow_hop_late_tile.tcl : slow chain hop and late tile clock
+# ----------------------------------------------------------------------------
+
+proc leaf_pins {net direction} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==$direction"] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Sum hop from r0c1 to r0c0, 900 ps on its valid wire
+set_assigned_delay -net -from [leaf_pins u_tile_r0c1/sum_o_valid output] \
+  -to [leaf_pins u_tile_r0c0/sum_i_valid input] 900
+
+# core_clk reaches tile r1c3 200 ps later than it does now. The wire delays
+# are read from a timed design, and the assigned delay replaces them.
+set driver [leaf_pins core_clk output]
+if {![llength $driver]} {
+  set driver [get_ports core_clk]
+}
+worst_slack -max
+foreach load [leaf_pins u_tile_r1c3/core_clk input] {
+  set wire [get_timing_edges -from $driver -to $load]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set_assigned_delay -net -$edge -$side -from $driver -to $load \
+        [expr {[get_property $wire delay_${side}_$edge] + 200}]
+    }
+  }
+}
