@@ -242,6 +242,16 @@ $(BUILD)/scu_tile/place.png: $(BUILD)/scu_tile/place.odb flow/common/picture.tcl
 	$(call run_logged,$(BUILD)/scu_tile/logs/picture.log,env $(tile_ENV) $(OPENROAD) flow/common/picture.tcl)
 	klayout -zz -r flow/common/picture.py -rd units=$(BUILD)/scu_tile/place_units.txt -rd width=420 -rd out=$@
 
+# Routed levels from their GDS, wires from M2 to M7
+KIT_LYP := $(KIT_DIR)/KLayout/asap7.lyp
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.gds flow/common/gds_picture.py
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$< -rd layers=$(KIT_LYP) -rd out=$@ -rd width=$(if $(findstring scu_tile,$*),420,900)
+
+.PHONY: tile-picture-route top-picture-route
+tile-picture-route: $(BUILD)/scu_tile/final.png
+top-picture-route:  $(BUILD)/scu/final.png
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
@@ -253,7 +263,7 @@ include flow/top/top.mk
 # Every level is built to GDS and signed off whole, the tile first since the
 # top's run requires the tile's. The project's own checks follow. Each step
 # runs even when an earlier one fails, and make reports every failure.
--include flow/checks/checks.mk
+include flow/checks/checks.mk
 -include tests/sim/sim.mk
 
 SIGNOFF_OWN := check-floorplan check-floorplan-bad check-flat-timing check-skew check-physical \

@@ -17,6 +17,14 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 report_corner_summary eco_before
 
+# Routed databases with no hold miss at the fast corner pass through
+# unchanged, since each rerouting round moves other wires.
+if {[scene_slack_ps ff min] >= 0.0} {
+  puts [format "No hold miss at FF (worst %.1f ps): the routed database is kept" [scene_slack_ps ff min]]
+  write_checkpoint eco
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -35,6 +35,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
+# The report reads the parasitics back from the file, which annotates every
+# corner of the session as a fresh session would.
+read_spef $build_dir/final.spef
+
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

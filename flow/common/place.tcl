@@ -32,7 +32,12 @@ foreach domain $scan_domains {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2 [lindex $vt_list 0]]
+# The scan enable is held by case analysis in functional mode, so repair
+# would pass it by. It is freed for the electrical repair, which buffers its
+# thousands of loads for shift mode.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 check_placement -verbose
 global_connect

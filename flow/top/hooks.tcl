@@ -160,25 +160,52 @@ proc legalize_cells {} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Clock tree
 # ----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on the tiles' macro tree, whose
-# arrival allows for the tiles' own insertion delay, and clock them some
-# 150 ps ahead of the flops that they talk to. Their clock pins are taken off
-# the net for the build and hung on the nearest leaf of the ungated register
-# tree afterwards.
+# The tree builder puts every sink that is not a flop on one macro tree and
+# balances it for the tiles' insertion delay. The clock gates would then be
+# clocked a tile's insertion delay early, and their flops with them (hold
+# -227 ps in a trial). So the tiles hang on a root buffer of their own at the
+# clock port, below which the builder makes a separate tree as it does below
+# a clock gate, and delay cells ahead of that buffer then bring the tiles'
+# flops level with the top's.
+#
+# The SRAMs would be clocked early in the same way. Their clock pins are
+# taken off the net while the tree is built and then hung on the nearest
+# leaf of the ungated register tree.
 proc before_clock_tree {} {
-  global sram_clock_pins
+  global sram_clock_pins clock_root_buffer vt_list
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm core_clk] getNet]
   set sram_clock_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
-      continue
+  set tile_clock_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+      set iterm [$inst findITerm clk]
+      lappend sram_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    } elseif {$master eq "scu_tile"} {
+      set iterm [$inst findITerm core_clk]
+      lappend tile_clock_pins $iterm
+      $iterm disconnect
     }
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
   }
+
+  # Tile clock root at the port
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell $clock_root_buffer [lindex $vt_list 0]]] tile_clock_root]
+  set tile_net [odb::dbNet_create $block tile_clk]
+  $tile_net setSigType CLOCK
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $tile_net
+  foreach iterm $tile_clock_pins {
+    $iterm connect $tile_net
+  }
+  lassign [[$block findBTerm core_clk] getFirstPinLocation] found x y
+  $root setLocation $x [[$block getCoreArea] yMin]
+  $root setPlacementStatus PLACED
   puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+  puts "Tile clock pins moved to tile_clk: [llength $tile_clock_pins]"
 }
 
 # Whether a clock net comes from its port through buffers alone
@@ -198,8 +225,34 @@ proc ungated_clock_net {net port_net} {
   return 1
 }
 
+# The tiles' insertion delay at the slow corner, from their timing view
+proc tile_insertion_ps {} {
+  global tile_views
+  set file [open $tile_views/scu_tile_ss.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path in $tile_views/scu_tile_ss.lib"
+  }
+  return $value
+}
+
+# Mean arrival at the tiles' clock pins and at the top's flops, slow corner
+proc tile_clock_offset_ps {} {
+  set top [mean_clock_arrival core_clk ss]
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins u_tile_r*/core_clk] {
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss]
+    set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
+    incr count
+  }
+  set tiles [expr {$sum / $count + [tile_insertion_ps]}]
+  return [list $tiles $top]
+}
+
 proc after_clock_tree {} {
-  global sram_clock_pins
+  global sram_clock_pins clock_root_buffer clock_buffers vt_list
   set block [ord::get_db_block]
   foreach entry $sram_clock_pins {
     lassign $entry iterm port_net
@@ -235,4 +288,33 @@ proc after_clock_tree {} {
     puts [format "%s clock on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
+
+  set flavour [lindex $vt_list 0]
+
+  # Delay cells ahead of the tile root until the tiles' flops are no more
+  # than one cell's delay ahead of the top's
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set root [$block findInst tile_clock_root]
+  set port_net [[$block findBTerm core_clk] getNet]
+  for {set added 0} {$added < 24} {incr added} {
+    lassign [tile_clock_offset_ps] tiles top
+    puts [format "tile flops at %.1f ps, top flops at %.1f ps (slow corner)" $tiles $top]
+    if {$top - $tiles < 12.0} {
+      break
+    }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell BUFx4 $flavour]] tile_clock_delay_$added]
+    set net [odb::dbNet_create $block tile_clock_delay_$added]
+    $net setSigType CLOCK
+    [$root findITerm A] disconnect
+    [$delay findITerm A] connect $port_net
+    [$delay findITerm Y] connect $net
+    [$root findITerm A] connect $net
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+    set root $delay
+    estimate_parasitics -placement
+  }
+  puts "Tile clock delay cells: $added"
 }
