@@ -264,7 +264,11 @@ include flow/top/top.mk
 # top's run requires the tile's. The project's own checks follow. Each step
 # runs even when an earlier one fails, and make reports every failure.
 include flow/checks/checks.mk
--include tests/sim/sim.mk
+include tests/sim/sim.mk
+
+# The simulations take the routed netlists and databases
+SIGNOFF_FINAL := XSIM_TILE_NETLIST=$(BUILD)/scu_tile/final.v XSIM_TOP_NETLIST=$(BUILD)/scu/final.v \
+                 SCAN_TILE_DB=$(BUILD)/scu_tile/final.odb SCAN_TOP_DB=$(BUILD)/scu/final.odb
 
 SIGNOFF_OWN := check-floorplan check-floorplan-bad check-flat-timing check-skew check-physical \
                check-pins-top check-own-bad xsim-tile xsim-top xsim-bad scan-tile scan-top scan-bad
@@ -274,7 +278,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) $(SIGNOFF_OWN) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed (see above)"; exit 1; fi; \
 	echo "signoff: both levels run, own checks passed"
 
