@@ -154,6 +154,8 @@ $(BUILD)/$(2)/final.inputs: $(BUILD)/$(2)/eco.odb FORCE
 $(BUILD)/$(2)/final.odb: $(BUILD)/$(2)/final.inputs
 	$$(call run_logged,$$($(1)_OUT)/logs/final.log,env $$($(1)_ENV) $(OPENROAD) flow/common/final.tcl)
 
+$(BUILD)/$(2)/final.v $(BUILD)/$(2)/final.def $(BUILD)/$(2)/final.spef: $(BUILD)/$(2)/final.odb ;
+
 $(BUILD)/$(2)/klayout.lyt: $(KIT_LYT) $(5)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) --output $$@ \
 	  --lef-files $(KIT_TECH_LEF) $(KIT_LEFS) $$(filter %.lef,$(5)) --reference-dir $(BUILD)/$(2)

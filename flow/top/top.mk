@@ -112,6 +112,8 @@ $(TOP_OUT)/final.inputs: $(TOP_OUT)/eco.odb FORCE
 $(TOP_OUT)/final.odb: $(TOP_OUT)/final.inputs
 	$(call run_logged,$(TOP_OUT)/logs/final.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/final.tcl)
 
+$(TOP_OUT)/final.v $(TOP_OUT)/final.def $(TOP_OUT)/final.spef: $(TOP_OUT)/final.odb ;
+
 # The SRAMs have no layout in the kit and stay empty cells in the GDS
 TOP_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/scu_tile.lef
 TILE_GDS := $(BUILD)/scu_tile/final.gds
