@@ -715,6 +715,12 @@ module scu
   // Checks
   // ==========================================================================
 
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~core_rst_stage_n;
+
   // Cycles from a tile's last beat in its lane register to its done flag, as
   // the lane schedules them
   localparam int DONE_ROUND1 = MONTMUL_LATENCY + 2;
@@ -785,7 +791,7 @@ module scu
     end
 
     always_ff @(posedge core_clk) begin
-      if (core_rst_stage_n) begin
+      if (core_rst_stage_n && checks_armed) begin
         if (chain_armed && (chain_due == 6'd0))
           assert (chain_rise) else $error("scu: row %0d chain end not valid at the scheduled cycle", r);
         if (chain_rise)
@@ -804,7 +810,7 @@ module scu
       end
 
       always_ff @(posedge core_clk) begin
-        if (core_rst_stage_n) begin
+        if (core_rst_stage_n && checks_armed) begin
           if (tile_cmd_valid[r][c])
             assert (!pass_open[c]) else $error("scu: tile r%0dc%0d got a command before the last beat of its pass", r, c);
           if (tile_rd_valid[r][c] || tile_rd_last[r][c])

@@ -131,8 +131,14 @@ module scu_chain
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n && sum_load) begin
+    if (rst_n && checks_armed && sum_load) begin
       assert ((sum_i_g0 < PRIME) && (sum_i_g1 < PRIME) && (sum_i_g2 < PRIME)) else $error("scu_chain: incoming sum not below p");
       assert ((acc_g0 < PRIME) && (acc_g1 < PRIME) && (acc_g2 < PRIME)) else $error("scu_chain: accumulator not below p");
     end

@@ -22,12 +22,19 @@ module scu_challenge
   logic [3:1] canonical_pass;
   logic [3:1] montgomery_pass;
 
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~rst_n;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       canonical_pass  <= '0;
       montgomery_pass <= '0;
     end else begin
-      assert (!(in_valid && (|canonical_pass || |montgomery_pass))) else $error("squeeze while a reduction runs");
+      if (checks_armed)
+        assert (!(in_valid && (|canonical_pass || |montgomery_pass))) else $error("squeeze while a reduction runs");
       canonical_pass  <= {canonical_pass[2:1], in_valid};
       montgomery_pass <= {montgomery_pass[2:1], canonical_pass[3]};
     end

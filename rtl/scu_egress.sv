@@ -138,8 +138,14 @@ module scu_egress
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!push_valid || (fill != 4'(DEPTH)) || pop) else $error("scu_egress: result FIFO overflow");
     end
   end

@@ -432,6 +432,12 @@ module scu_feeder
   logic [127:0] sram_rdata  [2];
   logic         wdata_clk;
 
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~rst_n;
+
   for (genvar m = 0; m < 2; m++) begin : g_pins
     logic read_here;
     logic write_here;
@@ -455,7 +461,7 @@ module scu_feeder
     end
 
     always_ff @(posedge core_clk) begin
-      if (rst_n)
+      if (rst_n && checks_armed)
         assert (!(read_here && write_here)) else $error("scu_feeder %0d: read and write meet on SRAM S%0d", COLUMN, m);
     end
   end
@@ -567,7 +573,7 @@ module scu_feeder
   // ==========================================================================
 
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       if (sram_write[0] || sram_write[1])
         assert ((sram_wdata[31:0] < MODULUS) && (sram_wdata[63:32] < MODULUS)
              && (sram_wdata[95:64] < MODULUS) && (sram_wdata[127:96] < MODULUS))

@@ -123,8 +123,14 @@ module scu_ingress
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       if (started && (beats_left != 10'd0))
         assert (din_ready) else $error("scu_ingress: din_ready low with %0d beats left", beats_left);
       if (open)

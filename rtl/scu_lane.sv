@@ -465,8 +465,14 @@ module scu_lane
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(from_mults_next && from_pair_next)) else $error("scu_lane: product multiplier issued twice");
       assert (!(write_low && write_high)) else $error("scu_lane: write beats overlap");
       assert (!add_g0 || (from_product ? mult_p_valid : mult_a_valid)) else $error("scu_lane: g0 added without a result");

@@ -460,8 +460,14 @@ module scu_sequencer
   // Checks
   // ==========================================================================
 
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(core_start && core_busy)) else $error("scu_sequencer: start while busy");
       if (program_load)
         assert (&feeder_write_idle) else $error("scu_sequencer: pass program changed with writes in flight");

@@ -95,6 +95,12 @@ module scu_sponge (
   // The absorb controls gate every state bit, so they are registered here,
   // inside the sponge's fence, from requests made one cycle ahead. Driven
   // from the sequencer they crossed the band and missed by 364 ps placed.
+  // Checks judge nothing before the first reset, which clears a random start
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk)
+    checks_armed <= checks_armed | ~rst_n;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       absorb_valid  <= 1'b0;
@@ -111,7 +117,8 @@ module scu_sponge (
       running       <= 1'b0;
       squeeze_valid <= 1'b0;
     end else begin
-      assert (!(absorb_valid && busy)) else $error("absorb while the permutation runs");
+      if (checks_armed)
+        assert (!(absorb_valid && busy)) else $error("absorb while the permutation runs");
       if (step) begin
         round <= (round == 5'(ROUNDS - 1)) ? '0 : round + 5'd1;
       end

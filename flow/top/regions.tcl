@@ -38,9 +38,10 @@ proc fence {name type box paths} {
 # The Keccak round is wire-bound, so the sponge gets the band between the
 # keep-out and SRAM pair 0 to itself. It spans the band above the stream
 # strip, whose rows below it take the result registers and port buffers. The
-# strip is 8 rows taller than the SRAMs' offset, since the clock tree's
-# buffers for the result FIFO left 36 of its flops without a site there.
-set strip_top [expr {$sram_y + 2.16}]
+# strip is 16 rows taller than the SRAMs' offset, since the clock tree's
+# buffers for the result FIFO left 36 of its flops without a site there
+# with no extra rows, and 8 with 8 extra rows.
+set strip_top [expr {$sram_y + 4.32}]
 fence sponge EXCLUSIVE [list 40 $strip_top 100 $row_y(0)] {u_sponge}
 
 # ----------------------------------------------------------------------------
