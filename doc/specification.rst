@@ -193,10 +193,19 @@ ties low for scan_out keeps its own driver when the port moves to the chain.
 Each level builds its tree after placement, with BUFx12 at the root and BUFx4
 and BUFx8 in LVT below, clusters of at most 16 sinks within 30 um, and clock
 wires estimated on M5. Clock gates take their clock from the tree like any
-sink. At the top, the tiles are macro sinks whose insertion delay comes from
-their timing views, and the SRAMs' clock pins are taken off the net while the
-tree is built and then hung on the nearest leaf of the ungated register tree,
-so that they are clocked with the flops that they exchange data with.
+sink.
+
+At the top, the tree builder would put the tiles and the clock gates on one
+macro tree balanced for the tiles' insertion delay, which clocks the gates,
+and every flop behind them, a tile's insertion delay early. The tiles
+therefore hang on a root buffer of their own at the clock port, below which
+the builder makes a separate tree. Delay cells are then added ahead of that
+buffer until the mean arrival at the tiles' flops (arrival at the tile pin
+plus the insertion delay of the tile's timing view) is within one cell's
+delay of the mean arrival at the top's flops, at SS. The SRAMs' clock pins
+are taken off the net while the tree is built and then hung on the nearest
+leaf of the ungated register tree, so that they are clocked with the flops
+that they exchange data with.
 
 5 Floorplan
 ===========
@@ -267,7 +276,8 @@ tested where it stands. Its runs are listed in the following table.
                          challenge_cycles
    test=all_n            every n from 1 to 11 and two instances back to back
    test=backpressure     gaps on din, random dout_ready, 1, 0, 1 around odd beats
-   test=extreme          entries and differences at p - 1
+   test=extreme          entries and differences at p - 1, and a seed whose
+                         first challenge reduces below zero
    test=ahb              registers, access rules and ERROR responses
    test=core_reset       core reset alone in mid-instance
    test=fabric_reset     fabric reset alone in mid-instance

@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------------
 
 CHECK_OUT          ?= $(BUILD)/checks
-CHECK_SIGNOFF      ?= $(BUILD)/signoff
-CHECK_TOP_NETLIST  ?= $(CHECK_SIGNOFF)/scu/layout/final.v
-CHECK_TILE_NETLIST ?= $(CHECK_SIGNOFF)/scu_tile/layout/final.v
-CHECK_TOP_SPEF     ?= $(CHECK_SIGNOFF)/scu/parasitics
-CHECK_TILE_SPEF    ?= $(CHECK_SIGNOFF)/scu_tile/parasitics
+# Each level's routed netlist and its extracted parasitics. ASAP7 has one set
+# of RC rules, so one SPEF a level serves every corner.
+CHECK_TOP_NETLIST  ?= $(BUILD)/scu/final.v
+CHECK_TILE_NETLIST ?= $(BUILD)/scu_tile/final.v
+CHECK_TOP_SPEF     ?= $(BUILD)/scu/final.spef
+CHECK_TILE_SPEF    ?= $(BUILD)/scu_tile/final.spef
 CHECK_TILE_ODB     ?= $(BUILD)/scu_tile/final.odb
 CHECK_TILE_FLOORPLAN_ODB ?= $(BUILD)/scu_tile/floorplan.odb
 CHECK_TOP_ODB      ?= $(BUILD)/scu/final.odb
@@ -15,7 +16,7 @@ CHECK_TOP_ODB      ?= $(BUILD)/scu/final.odb
 CHECK_STA      := sta -no_init -no_splash -exit
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: check-flat-timing check-skew check-physical check-pins-top check-own-bad check-estimates
+.PHONY: check-flat-timing check-skew check-physical check-pins-top check-own-bad
 
 # ----------------------------------------------------------------------------
 # Physical
@@ -37,15 +38,14 @@ CHECK_FLAT_SCRIPTS    := flow/checks/flat_timing.tcl flow/common/kit.tcl flow/to
 
 check_flat_mode   = $(word 1,$(subst _, ,$(1)))
 check_flat_corner = $(word 2,$(subst _, ,$(1)))
-check_flat_spef   = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(call check_flat_corner,$(1))))).spef
 
 # $(1) folder, $(2) faults file or nothing
 define check_flat_rule
 $(1)/%.tsv: $(CHECK_FLAT_SCRIPTS) $(2) $$(wildcard $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
-            $(CHECK_TOP_SPEF)/*.spef $(CHECK_TILE_SPEF)/*.spef)
+            $(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF))
 	$$(call run_logged,$(1)/$$*.log,env MODE=$$(call check_flat_mode,$$*) CORNER=$$(call check_flat_corner,$$*) \
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
-	  TOP_SPEF=$(CHECK_TOP_SPEF)/$$(call check_flat_spef,$$*) TILE_SPEF=$(CHECK_TILE_SPEF)/$$(call check_flat_spef,$$*) \
+	  TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF) \
 	  TABLE=$$@ $(if $(2),FAULTS=$(2)) $(CHECK_STA) flow/checks/flat_timing.tcl)
 endef
 
@@ -56,19 +56,6 @@ check-flat-timing: $(CHECK_TIMING_SESSIONS:%=$(CHECK_OUT)/flat/%.tsv)
 
 check-skew: $(CHECK_SKEW_SESSIONS:%=$(CHECK_OUT)/flat/%.tsv)
 	python3 flow/checks/flat_judge.py skew $^
-
-# Netlists and SPEF estimated from the placed databases, in the layout of a
-# sign-off run, for use as CHECK_SIGNOFF before a whole run exists
-CHECK_ESTIMATE_TILE_ODB ?= $(BUILD)/scu_tile/place.odb
-CHECK_ESTIMATE_TOP_ODB  ?= $(BUILD)/scu/place.odb
-
-check-estimates:
-	$(call run_logged,$(CHECK_OUT)/logs/estimate_scu_tile.log,env LEVEL_DIR=flow/tile \
-	  OUT_DIR=$(CHECK_OUT)/estimate/scu_tile ODB=$(CHECK_ESTIMATE_TILE_ODB) \
-	  $(CHECK_OPENROAD) flow/checks/estimate_spef.tcl)
-	$(call run_logged,$(CHECK_OUT)/logs/estimate_scu.log,env LEVEL_DIR=flow/top \
-	  OUT_DIR=$(CHECK_OUT)/estimate/scu ODB=$(CHECK_ESTIMATE_TOP_ODB) \
-	  $(CHECK_OPENROAD) flow/checks/estimate_spef.tcl)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
