@@ -184,8 +184,13 @@ scu        0 to 7      one eighth of the top's core_clk flops, then the   core_c
 scu        8           every fabric_clk flop                              fabric_clk
 =========  ==========  =================================================  ===========
 
-No chain ends on a synchronizer's first stage. A constant output that the RTL
-ties low for scan_out keeps its own driver when the port moves to the chain.
+At the top, flops behind different clock gates sit side by side, and a chain
+that ran by location alone would cross between clock branches at almost
+every stage, where the branches' skew breaks hold on the scan inputs. The
+top's chains therefore take the flops of each clock net together, each group
+in a serpentine, and the groups in the order of their centres. No chain ends
+on a synchronizer's first stage. A constant output that the RTL ties low for
+scan_out keeps its own driver when the port moves to the chain.
 
 4.2 Clock trees
 ---------------
@@ -193,7 +198,11 @@ ties low for scan_out keeps its own driver when the port moves to the chain.
 Each level builds its tree after placement, with BUFx12 at the root and BUFx4
 and BUFx8 in LVT below, clusters of at most 16 sinks within 30 um, and clock
 wires estimated on M5. Clock gates take their clock from the tree like any
-sink.
+sink. The tree builder balances a clock gate as one sink, so its flops come
+late by the depth of the gate's own subtree. At the top, a gate with more
+than 200 flops (the sponge's state, the table stream's data and the seeds)
+is therefore copied before the tree is built, one copy for each group of
+flops in a serpentine over 20 um columns.
 
 At the top, the tree builder would put the tiles and the clock gates on one
 macro tree balanced for the tiles' insertion delay, which clocks the gates,

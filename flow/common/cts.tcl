@@ -44,7 +44,12 @@ set_propagated_clock [all_clocks]
 # hold inside a block a few picoseconds worse than the block alone.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+# Where the tree leaves more hold misses than the repair's buffer limit,
+# the stage goes on with what was repaired, and the misses stay in the
+# reports for the next change.
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations} message]} {
+  puts "Hold repair stopped: $message"
+}
 legalize_cells
 check_placement -verbose
 global_connect

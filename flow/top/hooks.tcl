@@ -175,6 +175,10 @@ proc legalize_cells {} {
 # leaf of the ungated register tree.
 proc before_clock_tree {} {
   global sram_clock_pins clock_root_buffer vt_list
+  source flow/common/pins.tcl
+  source flow/common/scan.tcl
+  source flow/top/clock_gates.tcl
+  puts "Clock gate copies: [split_clock_gates 200 20.0]"
   set block [ord::get_db_block]
   set port_net [[$block findBTerm core_clk] getNet]
   set sram_clock_pins {}

@@ -6,6 +6,7 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
+source flow/top/scan_order.tcl
 
 read_timing_views ss
 read_checkpoint pdn

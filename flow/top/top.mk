@@ -63,7 +63,7 @@ $(TOP_OUT)/pdn.odb: $(TOP_OUT)/pdn.inputs
 # ----------------------------------------------------------------------------
 $(TOP_OUT)/place.inputs: $(TOP_OUT)/pdn.odb FORCE
 	$(call record_inputs,$< flow/top/place.tcl flow/common/report.tcl flow/common/scan.tcl \
-	  flow/common/pins.tcl $(TOP_SDC) $(TOP_COMMON))
+	  flow/top/scan_order.tcl flow/common/pins.tcl $(TOP_SDC) $(TOP_COMMON))
 
 $(TOP_OUT)/place.odb: $(TOP_OUT)/place.inputs
 	$(call run_logged,$(TOP_OUT)/logs/place.log,env $(TOP_ENV) $(TOP_OPENROAD) flow/top/place.tcl)
@@ -82,7 +82,8 @@ TOP_ROUTE_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=8 TILE_VIE
 TOP_ROUTE_OPENROAD := openroad -exit -no_init -no_splash -threads 8
 
 $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
-	$(call record_inputs,$< flow/common/cts.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+	$(call record_inputs,$< flow/common/cts.tcl flow/common/report.tcl flow/top/clock_gates.tcl \
+	  flow/common/scan.tcl flow/common/pins.tcl $(TOP_SDC) $(TOP_COMMON))
 
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.inputs
 	$(call run_logged,$(TOP_OUT)/logs/cts.log,env $(TOP_ENV) $(TOP_OPENROAD) flow/common/cts.tcl)
