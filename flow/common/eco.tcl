@@ -19,6 +19,11 @@ report_corner_summary eco_before
 
 # Routed databases with no hold miss at the fast corner pass through
 # unchanged, since each rerouting round moves other wires.
+if {[info exists tree_hold_repair] && !$tree_hold_repair} {
+  puts "Hold repair is off for this level: the routed database is kept"
+  write_checkpoint eco
+  exit
+}
 if {[scene_slack_ps ff min] >= 0.0} {
   puts [format "No hold miss at FF (worst %.1f ps): the routed database is kept" [scene_slack_ps ff min]]
   write_checkpoint eco

@@ -30,7 +30,9 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+if {![info exists tree_hold_repair] || $tree_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+}
 global_route -start_incremental
 legalize_cells
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt

@@ -156,7 +156,10 @@ proc legalize_cells {} {
   global max_displacement_um
   puts "Buffers joined to their regions: [join_buffers_to_regions]"
   puts "Cells moved clear of macros, keep-out and fences: [evict_misplaced_cells]"
-  detailed_placement -max_displacement $max_displacement_um
+  if {[catch {detailed_placement -max_displacement $max_displacement_um} message]} {
+    puts "Legalization within $max_displacement_um um failed ($message); retried within 200 um"
+    detailed_placement -max_displacement {200 100}
+  }
 }
 
 # ----------------------------------------------------------------------------
