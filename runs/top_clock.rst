@@ -1,0 +1,63 @@
+.. ============================================================================
+.. top_clock.rst : clock tree trials of the top level
+.. ============================================================================
+
+==================================
+Top clock tree trials, runs 11-14
+==================================
+
+The top was placed with the routed tile's timing views (run tile 5) and
+then given a clock tree in four trials. Placement alone reaches +5.4 ps at
+SS with ideal clocks. Every trial's tree puts the mean arrival at the top's
+flops near 752 ps at SS, far above the tile's 229 ps, and the clock gates
+with their deep subtrees set the worst paths.
+
+Run 11 used the stock tree builder, which put the eight tiles and the 47
+clock gates on one macro tree and balanced it for the tiles' insertion delay
+of 228 ps. The clock gates, and the flops behind them, were then clocked
+early::
+
+   0  | -226.958 | -171354.000 | u_sequencer.held_sums[60]_reg/SI
+   [INFO RSZ-0046] Found 5689 endpoints with hold violations.
+
+Run 12 hangs the tiles on a root buffer of their own at the clock port and
+adds delay cells ahead of it until the tiles' flops meet the top's::
+
+   tile flops at 740.6 ps, top flops at 755.5 ps (slow corner)
+   tile flops at 764.7 ps, top flops at 755.5 ps (slow corner)
+   Tile clock delay cells: 9
+
+Setup then missed by 361 ps at the sponge's clock gate enable, and hold by
+310 ps at 6,097 endpoints, mostly on scan inputs between flops of different
+clock branches. Hold repair stopped at its buffer limit (RSZ-0060) after
+11,093 buffers with -238.5 ps left.
+
+Run 13 orders the top's chains by clock branch and splits every clock gate
+with more than 200 flops by location (the sponge's into eight). Setup repair
+took the worst path from -437.6 ps to -122.1 ps, at the table stream's clock
+gate enable (u_ingress.u_data_gate.u_icg_copy2/ENA). Hold started at
+-261.7 ps on 3,469 endpoints, worst at the SRAMs' data pins, and repair
+again stopped at its limit after 11,233 buffers, with -27.4 ps left; the
+legalizer then found no site for some result-FIFO flops (DPL-0036).
+
+.. table:: Trials after the tree
+
+   ====  =====================================  ==========  ==========  ================
+   Run   Tree                                   Setup ps    Hold ps     Hold buffers
+   ====  =====================================  ==========  ==========  ================
+   11    stock, tiles with the clock gates      -45.9       -227.0      stopped
+   12    tiles on their own root               -361.3 (1)  -309.7      11,093, limit
+   13    + scan order by branch, gates split   -122.1      -27.4       11,233, limit
+   14    as 13, no hold repair                 see below   not fixed   0
+   ====  =====================================  ==========  ==========  ================
+
+(1) before setup repair, which did not finish. Setup figures after repair
+are at SS and hold figures at FF, on placement parasitics.
+
+The cause is the tree builder's treatment of a clock gate as one sink: the
+flops behind a gate come late by the depth of the gate's own subtree, while
+the gate's enable is launched by flops that are themselves behind gates.
+The next trial should build the gated branches first and give each gate its
+subtree's insertion as a target, or move the gates next to their flops with
+a tree below them of one level, before more hold repair is tried. Run 14
+routes the top without hold repair, so that its sign-off shows the misses.

@@ -7,12 +7,12 @@ a Keccak-f[1600] transcript. It is built for ASAP7 at 1.0 GHz as eight
 identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 256x128 SRAMs, the sponge, the feeders, the streams and an AHB-Lite slave.
 
-![Placed top level](runs/scu_place.png)
+![Routed tile, wires M2 to M6](runs/scu_tile_route.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size, the tile at +20.5 ps and the top at -17.0 ps of setup slack at SS
-with ideal clocks. Scan stitching, clock trees, routing, GDS and the whole
-`signoff run` are not built yet (see Status).
+The design is **not signed off**. The tile is routed and signed off
+(`SIGNOFF PASS scu_tile`, run tile 6). The top is placed, but its clock tree
+does not yet meet timing through its clock gates, and it has no routed
+database, GDS or whole sign-off run (see Status).
 
 ## Targets and results
 
@@ -21,69 +21,100 @@ latest measured figure, with the run that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, tile, placed, SS, 5% OCV | 1,000 ps, WNS >= 0 | +20.5 ps (ideal clocks) | runs/tile_4.rst, 8802d0c |
-| core_clk, top, placed, SS | 1,000 ps, WNS >= 0 (placement stage: >= -50 ps) | -17.0 ps (ideal clocks) | runs/top.rst run 10, ed3f769 |
-| 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, d41e653 |
-| Challenge loop | <= 40 cycles | 38 cycles | bench, every run, d41e653 |
-| Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,868 cells | runs/tile_4.rst, 8802d0c |
-| Top size (synthesis) | about 18,000 cells, at most 36,000 | 38,640 cells, over the planned ceiling | runs/top.rst run 10, ed3f769 |
-| Tile mutants | 85% all, 70% control | 100%, 90% | make ci, ed3f769 |
-| Top mutants | 85% all, 70% control | 100%, 65%, not met | runs/mutants_top.rst |
-| Tile utilization | 58% | 58.1% floorplan, 59.2% placed | runs/tile_4.rst |
-| SLVT share | <= 28% | 0% (tile) | runs/tile_4.rst |
-| Pin alignment across channels | zero offset | 323 tile pin pairs at 0 | make check-floorplan, 8802d0c |
-| Hold at FF, skew, IR drop, DRC, LVS | see specification | not built yet | |
+| core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +0.18 ps | runs/tile_6.rst, 2603b0d |
+| Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
+| core_clk, top, placed, SS | 1,000 ps | +5.4 ps with ideal clocks; -122 ps at a clock gate after the trial tree | runs/top_clock.rst |
+| 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
+| Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
+| Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
+| Top size (synthesis) | about 18,000 cells, at most 36,000 | 38,640 cells, over the planned ceiling | runs/top.rst run 10 |
+| Coverage, both levels | 90% lines and branches | 100% and 100% | signoff --only coverage, 9d8f374 |
+| Tile mutants | 85% all, 70% control | 100%, 90% | runs/tile_6.rst |
+| Top mutants | 85% all, 70% control | 93.3%, 65%, not met | runs/mutants_top.rst |
+| Tile utilization | 58% | 58.1% at the floorplan, 63.0% routed with tree and hold buffers | make check-floorplan; runs/tile_6.rst |
+| SLVT share | <= 28% | 0% at both levels | runs/tile_6.rst |
+| Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
+| Tile IR drop | 0.8% (the tile's share of 3%) | 0.16% | runs/tile_6.rst |
+| Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_6.rst |
+| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; top not routed | make check-floorplan |
 
 ## Using the repository
 
 The tools the project needs are the `signoff` command (the project's
 sign-off, configured in `signoff/`), Yosys with its built-in slang reader,
-OpenROAD, Verilator, KLayout and Python 3 with pytest, with the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The test command, which CI
-runs through `.ci/run`, is:
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with
+pytest, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the lock comparison, `signoff run --only lock,design,bench` at both
-levels, the unit benches, the model's tests, the tile flow through global
-placement with its report checks, the floorplan check and its bad input, and
-`signoff run --early` on the placed tile and on the synthesized top.
+It runs the lock comparison, `signoff run --only lock,design,bench`, coverage
+and mutants at both levels, the unit benches, the model's tests, the tile
+flow through global placement with its report checks, the floorplan and scan
+chain check with its two bad inputs, and `signoff run --early` on the placed
+tile and on the synthesized top.
 
-Other targets: `make tile-place`, `make tile-views`, `make top-place`,
-`make unit`, `make check-floorplan`.
+    make signoff
+
+builds both levels to GDS, runs `signoff run` on the tile and then on the
+top, and then the project's own checks: the floorplan check, flat timing
+across the hierarchy and core_clk skew in OpenSTA, tile utilization, SLVT
+share and channel widths, top-level pin alignment, the four-state reset
+simulation and the scan shift simulation, each with its bad inputs. It takes
+hours and runs outside CI. `make handoff` collects GDS, LEF, Liberty,
+netlists, SPEF and constraints of both levels in `build/handoff`.
+
+Other targets: `make tile-gds`, `make tile-views`, `make top-place`,
+`make top-cts`, `make unit`, `make check-floorplan`, `make xsim-tile`,
+`make scan-tile`.
+
+## RTL freeze
+
+The RTL is frozen from commit 2603b0d on, with the outline fixed: the tile is
+80.73 um square (its synthesized cells with scan flops fill 58.1% of the
+core), and the die is 362.986 x 269.786 um with the tiles in two rows of
+four at a pitch of 88.752 um. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench and the SRAM simulation model |
+| `tb/` | top-level testbench |
 | `model/` | Python reference model and the case generator |
-| `tests/` | model tests, unit benches, generated cases in `tests/cases/` |
-| `flow/` | Yosys and OpenROAD stage scripts and constraints by level and mode |
+| `tests/` | model tests, unit benches, gate-level simulations in `tests/sim/`, cases in `tests/cases/` |
+| `flow/` | Yosys and OpenROAD stage scripts, constraints by level and mode, own checks in `flow/checks/` |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
-| `doc/` | specification, interface, microarchitecture, design review |
-| `runs/` | table of runs, run records, layout pictures |
+| `doc/` | specification, interface, microarchitecture, integration, design review |
+| `runs/` | table of runs, run records, recorded sign-off figures, layout pictures |
 
 ## Status
 
 Closed: specification, interface and design review, the reference model,
-the full RTL at both levels (three multipliers per lane), unit benches, the
-top-level bench with all eleven runs passing at both levels, both levels
-placed within 50 ps of 1 GHz at SS with ideal clocks, and `signoff run
---early` passing on the placed tile and on the synthesized top.
+the full RTL at both levels, unit benches, the top-level bench with all
+eleven runs passing at both levels and 100% line and branch coverage, scan
+chains stitched by location at both levels, and the tile from synthesis to
+GDS with `SIGNOFF PASS`.
 
 Open:
 
-- The top's worst placed path (-17.0 ps) starts at the sponge's absorb
-  controls, which drive all 1,600 state bits through four buffer levels
-  (runs/top.rst).
-- Top control mutants stand at 65% against 70%. The seven survivors change
-  no port under legal stimulus, but the tool's proof does not finish on the
-  full top (signoff/pending, runs/mutants_top.rst).
+- The top's clock tree. The tree builder balances a clock gate as one sink,
+  so the flops behind a gate come late by the depth of its subtree, and the
+  gate's enable has less than a cycle. After two trials (runs/top_clock.rst)
+  the worst setup path ends at a clock gate's enable (-122 ps after repair)
+  and hold repair needs more than 11,000 buffers. The top is therefore not
+  routed, and its GDS, whole `signoff run`, flat timing, skew across the
+  levels, top pin alignment after routing and the top's scan and reset
+  simulations on the routed netlist have not run. The top is being routed
+  without hold repair to show the misses in its sign-off.
+- Top control mutants stand at 65% against 70% (signoff/pending,
+  runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
   specification sets as its ceiling, but within sign-off's size bar.
-- Scan chains are not stitched, and the scan shift simulation, the four-state
-  reset simulation, flat timing across the hierarchy and the skew check are
-  not written yet. Clock trees, routing, GDS and hand-off views are not
-  built, and coverage has not been run.
+- The own checks and simulations ran on placed and synthesized netlists and
+  failed on their bad inputs; on routed netlists only the tile's scan and
+  reset simulations ran.
+- In scu_sponge the header clear still tests absorb_valid && absorb_header,
+  though absorb_header now implies absorb_valid, and in scu_sequencer
+  round_absorb and absorb_next are the same event one cycle apart.
