@@ -51,8 +51,9 @@ legalizer then found no site for some result-FIFO flops (DPL-0036).
    14    as 13, no hold repair                 see below   not fixed   0
    ====  =====================================  ==========  ==========  ================
 
-(1) before setup repair, which did not finish. Setup figures after repair
-are at SS and hold figures at FF, on placement parasitics.
+(1) before setup repair; the figure after repair was not recorded. The
+other setup figures are after repair, at SS, and hold figures at FF, all on
+placement parasitics.
 
 The cause is the tree builder's treatment of a clock gate as one sink: the
 flops behind a gate come late by the depth of the gate's own subtree, while
