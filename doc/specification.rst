@@ -261,7 +261,7 @@ carry the top's power grid, which joins the tiles' M6 straps.
 
 The RTL is frozen from commit 2603b0d on. The outline is fixed with it: the
 tile is 80.73 um square, in which its synthesized cells with scan flops fill
-58.1% of the core (26,265 cells), and the die is 362.986 x 269.786 um with
+57.9% of the core (26,265 cells), and the die is 362.986 x 269.786 um with
 the tile rows at y 92.160 and 181.056 um and a tile pitch of 88.752 um. A
 later RTL change needs a reason from a report, a review finding or a failing
 test.

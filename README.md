@@ -31,7 +31,7 @@ latest measured figure, with the run that measured it.
 | Coverage, both levels | 90% lines and branches | 100% and 100% | signoff --only coverage, 9d8f374 |
 | Tile mutants | 85% all, 70% control | 100%, 90% | runs/tile_6.rst |
 | Top mutants | 85% all, 70% control | 93.3%, 65%, not met | runs/mutants_top.rst |
-| Tile utilization | 58% | 58.1% at the floorplan, 63.0% routed with tree and hold buffers | make check-floorplan; runs/tile_6.rst |
+| Tile utilization | 58% | 57.9% at the floorplan, 63.0% routed with tree and hold buffers | make check-floorplan and runs/tile_6.rst, 2603b0d |
 | SLVT share | <= 28% | 0% at both levels | runs/tile_6.rst |
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
 | Tile IR drop | 0.8% (the tile's share of 3%) | 0.16% | runs/tile_6.rst |
@@ -71,7 +71,7 @@ Other targets: `make tile-gds`, `make tile-views`, `make top-place`,
 ## RTL freeze
 
 The RTL is frozen from commit 2603b0d on, with the outline fixed: the tile is
-80.73 um square (its synthesized cells with scan flops fill 58.1% of the
+80.73 um square (its synthesized cells with scan flops fill 57.9% of the
 core), and the die is 362.986 x 269.786 um with the tiles in two rows of
 four at a pitch of 88.752 um. A later RTL change needs a reason from a
 report, a review finding or a failing test.
