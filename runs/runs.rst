@@ -10,10 +10,12 @@ Implementation runs
 ======
 
 Every run that decided something is listed in the following table, failed
-ones too. Slack is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup
-uncertainty, at 1,000 ps, with ideal clocks. Placement runs have no global
-routing yet, so overflow and DRC counts do not exist for them. The commit is
-the one whose files the run used.
+ones too. Setup slack is at SS (0.63 V, 100 C) and hold slack at FF, with 5%
+OCV, 30 ps setup and 10 ps hold uncertainty, at 1,000 ps. Placement runs
+have ideal clocks, clock tree runs propagated clocks on placement
+parasitics, and sign-off runs the command's own extraction. Runs before
+global routing have no overflow or DRC count. The commit is the one whose
+files the run used.
 
 .. table:: Runs
 
@@ -31,6 +33,11 @@ the one whose files the run used.
    8     scu              placement   (4)          -247.0   -71,519.3   +9.5      n/a        n/a       54,167    6,640 (20.1%)
    9     scu              placement   (5)          -17.0    -133        +9.4      n/a        n/a       53,363    n/r
    10    scu              placement   ed3f769      -17.0    -133.1      +9.4      n/a        n/a       53,363    6,569 (19.9%)
+   5     scu_tile         sign-off    6fff44f      +21.4    0.0         +11.8     0          0         29,113    3,841 (62.7%)
+   6     scu_tile         sign-off    2603b0d      +0.2     0.0         +6.2      0          0         29,054    3,859 (63.0%)
+   11    scu              tree        dd4a684 (6)  -45.9    n/r         -227.0    n/a        n/a       n/r       n/r
+   12    scu              tree        b337cfb (6)  -361.3   n/r         -309.7    n/a        n/a       n/r       n/r
+   13    scu              tree        0a14b8f (6)  -122.1   -2,731.3    -27.4     n/a        n/a       n/r       n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -44,12 +51,17 @@ cell-name fix in a copy of the synthesis script. n/r: not recorded before the
 next run replaced the report.
 At the top, area and utilization count standard cells over the die, without
 the tiles and SRAMs. Run 4a is the tile as ``make ci`` placed it in a clean
-clone, after the synthesis script began to enumerate ABC's cell names.
+clone, after the synthesis script began to enumerate ABC's cell names. (6)
+the top with the timing views of the routed tile of run 5; run 12's setup
+figure is before repair, and the hold figures of runs 12 and 13 are before
+hold repair for 12 and after it for 13 (see top_clock.rst).
 
 2 Records
 =========
 
 The record of each run is in the file named after its level and number,
-such as ``tile_4.rst``, and the top's runs are described together in ``top.rst``.
-The layout pictures are ``scu_tile_place.png`` (run 4) and
-``scu_place.png`` (run 10).
+such as ``tile_4.rst``. The top's placement runs are described together in
+``top.rst`` and its clock tree trials in ``top_clock.rst``. The layout
+pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (run 10) and
+``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS). The figures of
+the last whole sign-off run of each level are in ``signoff.csv``.
