@@ -55,10 +55,29 @@ legalizer then found no site for some result-FIFO flops (DPL-0036).
 other setup figures are after repair, at SS, and hold figures at FF, all on
 placement parasitics.
 
-The cause is the tree builder's treatment of a clock gate as one sink: the
-flops behind a gate come late by the depth of the gate's own subtree, while
-the gate's enable is launched by flops that are themselves behind gates.
-The next trial should build the gated branches first and give each gate its
-subtree's insertion as a target, or move the gates next to their flops with
-a tree below them of one level, before more hold repair is tried. Run 14
-routes the top without hold repair, so that its sign-off shows the misses.
+Run 14's tree (that of run 13 without hold repair) was read in a session
+of its own, on placement parasitics at SS. The launch clock of its worst
+path shows what the builder did with the register tree: it put 20 BUFx12
+delay cells (480 ps) ahead of the register tree's root, to balance it with
+the macro tree of the clock gates, and one leaf of the register tree takes
+246 ps::
+
+   23.6   23.6 ^ core_clk (in)
+   37.1   60.8 ^ delaybuf_75_core_clk/Y (BUFx12_ASAP7_75t_L)
+   ...
+   24.1  520.1 ^ delaybuf_94_core_clk/Y (BUFx12_ASAP7_75t_L)
+   23.8  543.8 ^ clkbuf_regs_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+  246.4 1156.8 ^ clkbuf_leaf_22_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+   17.0 1173.8 ^ u_sponge.absorb_header_reg/CLK (SDFHx1_ASAP7_75t_L)
+        -245.3   slack (VIOLATED)
+
+Arrivals at SS then range from 121 ps (fabric_clk flops) and 462 ps (a
+tile's clock pin) to 1,036 ps (result FIFO flops behind their gates). The
+cause is the tree builder's treatment of a clock gate as one macro sink: the
+deepest gated subtree sets the target to which everything else is delayed,
+and the flops behind shallower gates and the gates' enables lose what the
+delay cells add. The next trial should balance from the leaves: give the
+result FIFO's and the sponge's gates shallow, local subtrees, build the
+register tree without the delay chain, and compare arrivals before more
+repair is tried. Run 14 was left in global routing, where the router was
+still removing overflow, when the session's time ran out.
