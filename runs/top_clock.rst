@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================
-Top clock tree trials, runs 11-14
+Top clock tree trials, runs 11-15
 ==================================
 
 The top was placed with the routed tile's timing views (run tile 5) and
@@ -49,9 +49,10 @@ legalizer then found no site for some result-FIFO flops (DPL-0036).
    12    tiles on their own root               -361.3 (1)  -309.7      11,093, limit
    13    + scan order by branch, gates split   -122.1      -27.4       11,233, limit
    14    as 13, no hold repair                 see below   not fixed   0
+   15    as 13, -no_insertion_delay            -634.8 (1)  -549.7 (1)  none
    ====  =====================================  ==========  ==========  ================
 
-(1) before setup repair; the figure after repair was not recorded. The
+(1) before repair; for run 12 the figure after repair was not recorded. The
 other setup figures are after repair, at SS, and hold figures at FF, all on
 placement parasitics.
 
@@ -79,5 +80,17 @@ and the flops behind shallower gates and the gates' enables lose what the
 delay cells add. The next trial should balance from the leaves: give the
 result FIFO's and the sponge's gates shallow, local subtrees, build the
 register tree without the delay chain, and compare arrivals before more
-repair is tried. Run 14 was left in global routing, where the router was
-still removing overflow, when the session's time ran out.
+repair is tried.
+
+Run 15 tried the same placement with the builder's option
+``-no_insertion_delay``, which drops the balancing against the macro tree.
+The top's flops then arrive at 421.8 ps on average at SS, but the tiles'
+flops at 847.4 ps with no delay cell, since the tiles' own tree is no longer
+made early, so the tiles' inputs miss hold by up to 549.7 ps
+(u_tile_r0c1/feed_rd_last) and setup misses by 634.8 ps
+(u_sequencer.loop_max[5]_reg/D), before any repair. The tiles' branch then
+needs its own earlier root, which the delay cells of run 12 cannot give.
+Run 15 is not in the flow.
+
+Run 14 was left in global routing, where the router was still removing
+overflow in its extra iterations, when the session's time ran out.
