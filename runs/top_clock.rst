@@ -7,7 +7,7 @@ Top clock tree trials, runs 11-15
 ==================================
 
 The top was placed with the routed tile's timing views (run tile 5) and
-then given a clock tree in four trials. Placement alone reaches +5.4 ps at
+then given a clock tree in five trials. Placement alone reaches +5.4 ps at
 SS with ideal clocks. Every trial's tree puts the mean arrival at the top's
 flops near 752 ps at SS, far above the tile's 229 ps, and the clock gates
 with their deep subtrees set the worst paths.

@@ -103,18 +103,22 @@ Open:
   so the flops behind a gate come late by the depth of its subtree, and the
   gate's enable has less than a cycle. After two trials (runs/top_clock.rst)
   the worst setup path ends at a clock gate's enable (-122 ps after repair)
-  and hold repair needs more than 11,000 buffers. The top is therefore not
-  routed, and its GDS, whole `signoff run`, flat timing, skew across the
-  levels, top pin alignment after routing and the top's scan and reset
-  simulations on the routed netlist have not run. The top is being routed
-  without hold repair to show the misses in its sign-off.
+  and hold repair needs more than 11,000 buffers. The builder delays the
+  register tree by 480 ps to meet its deepest gated branch. The top is
+  therefore not routed, and its GDS, whole `signoff run`, flat timing, skew
+  across the levels, top pin alignment after routing and the top's scan and
+  reset simulations on the routed netlist have not run.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
   specification sets as its ceiling, but within sign-off's size bar.
 - The own checks and simulations ran on placed and synthesized netlists and
   failed on their bad inputs; on routed netlists only the tile's scan and
-  reset simulations ran.
+  reset simulations ran (both pass on run 6). `make signoff` has not yet run
+  from a clean checkout.
+- Any change to a stage script or to a level's settings rebuilds that level
+  from its first stage that reads the file, and the settings are read by
+  every stage, so a settings change costs a whole rebuild.
 - In scu_sponge the header clear still tests absorb_valid && absorb_header,
   though absorb_header now implies absorb_valid, and in scu_sequencer
   round_absorb and absorb_next are the same event one cycle apart.
