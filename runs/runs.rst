@@ -38,6 +38,8 @@ files the run used.
    11    scu              tree        dd4a684 (6)  -45.9    n/r         -227.0    n/a        n/a       n/r       n/r
    12    scu              tree        b337cfb (6)  -361.3   n/r         -309.7    n/a        n/a       n/r       n/r
    13    scu              tree        0a14b8f (6)  -122.1   -2,731.3    -27.4     n/a        n/a       n/r       n/r
+   14    scu              glob. route ab4ab1c (6)  n/r      n/r         n/r       (7)        n/a       n/r       n/r
+   15    scu              tree        ab4ab1c (8)  -634.8   -116,506.6  -549.7    n/a        n/a       n/r       n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -54,7 +56,10 @@ the tiles and SRAMs. Run 4a is the tile as ``make ci`` placed it in a clean
 clone, after the synthesis script began to enumerate ABC's cell names. (6)
 the top with the timing views of the routed tile of run 5; run 12's setup
 figure is before repair, and the hold figures of runs 12 and 13 are before
-hold repair for 12 and after it for 13 (see top_clock.rst).
+hold repair for 12 and after it for 13 (see top_clock.rst). (7) still in the
+global router's extra iterations for overflow (27 of 100) when the session
+ended. (8) run 14's placement with the tree builder's -no_insertion_delay,
+figures before repair; not in the flow.
 
 2 Records
 =========
