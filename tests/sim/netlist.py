@@ -2,6 +2,7 @@
 # netlist.py : gate-level netlist reader and Icarus runner
 # ----------------------------------------------------------------------------
 
+import argparse
 import glob
 import os
 import re
@@ -600,3 +601,53 @@ def edit_netlist(source, target, edits):
         text = text[:match.start()] + block + text[end:]
     with open(target, "w") as handle:
         handle.write(text)
+
+
+# ----------------------------------------------------------------------------
+# Shared steps of the simulations
+# ----------------------------------------------------------------------------
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# The line that Icarus prints when a harness calls $finish
+FINISH = re.compile(r"^\S+:\d+: \$finish called at \d+ \(\d+[munpf]?s\)$")
+
+
+def level_arguments(description, levels):
+    """The command line of a simulation, and the netlists it names."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("level", choices=sorted(levels))
+    parser.add_argument("--tile", required=True, help="scu_tile netlist")
+    parser.add_argument("--top", help="scu netlist, for the top level")
+    parser.add_argument("--out", required=True, help="build folder of this run")
+    parser.add_argument("--timeout", type=int, default=1800, help="simulation time-out, seconds")
+    args = parser.parse_args()
+
+    if args.level == "top" and not args.top:
+        fail("the top level needs --top")
+    sources = [("scu_tile", args.tile)] + ([("scu", args.top)] if args.level == "top" else [])
+    for label, path in sources:
+        if not os.path.isfile(path):
+            fail(f"netlist {path} does not exist")
+    os.makedirs(args.out, exist_ok=True)
+    return args, sources
+
+
+def build_simulation(level, sources, harness, out, image_name):
+    """Simulation copies of the netlists, their cells and the harness, compiled."""
+    library = Library()
+    sequential = set()
+    copies = []
+    for label, path in sources:
+        copy = os.path.join(out, f"{label}_netlist.v")
+        simulation_copy(path, copy, library, sequential)
+        copies.append(copy)
+    cells = os.path.join(out, "cells.v")
+    cells_file(cells, library, sequential)
+
+    files = [os.path.join(HERE, f"{harness}.v")]
+    if level == "top":
+        files.append(os.path.join(HERE, "fakeram_256x128.v"))
+    image = os.path.join(out, image_name)
+    compile_icarus(harness, files + copies + [cells] + model_files(), image, os.path.join(out, "compile.log"))
+    return image

@@ -3,7 +3,6 @@
 # scan.py : scan chain trace and shift simulation
 # ----------------------------------------------------------------------------
 
-import argparse
 import json
 import os
 import random
@@ -12,8 +11,6 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
-
-HERE = os.path.dirname(os.path.abspath(__file__))
 
 LEVELS = {
     "tile": {"module": "scu_tile", "harness": "scan_tile_tb",
@@ -28,7 +25,6 @@ SEED        = 1
 LONGEST_RUN = 127
 
 SUMMARY = re.compile(r"^SCAN summary cycles=(\d+)$")
-FINISH  = re.compile(r"^\S+:\d+: \$finish called at \d+ \(\d+[munpf]?s\)$")
 
 
 class ChainError(Exception):
@@ -204,23 +200,7 @@ def simulate(args, chains, sources):
         for bits in pattern:
             handle.write("".join(str(bits[chain]) for chain in reversed(range(count))) + "\n")
 
-    library = netlist.Library()
-    sequential = set()
-    copies = []
-    for label, path in sources:
-        copy = os.path.join(args.out, f"{label}_netlist.v")
-        netlist.simulation_copy(path, copy, library, sequential)
-        copies.append(copy)
-    cells = os.path.join(args.out, "cells.v")
-    netlist.cells_file(cells, library, sequential)
-
-    harness = LEVELS[args.level]["harness"]
-    files = [os.path.join(HERE, f"{harness}.v")]
-    if args.level == "top":
-        files.append(os.path.join(HERE, "fakeram_256x128.v"))
-    image = os.path.join(args.out, "scan.vvp")
-    netlist.compile_icarus(harness, files + copies + [cells] + netlist.model_files(), image,
-                           os.path.join(args.out, "compile.log"))
+    image = netlist.build_simulation(args.level, sources, LEVELS[args.level]["harness"], args.out, "scan.vvp")
 
     trace_file = os.path.join(args.out, "scan_out.txt")
     log = os.path.join(args.out, "simulate.log")
@@ -228,7 +208,7 @@ def simulate(args, chains, sources):
                           f"+trace={trace_file}"], log, timeout=args.timeout)
     simulated = None
     for line in output.splitlines():
-        if not line.strip() or FINISH.match(line):
+        if not line.strip() or netlist.FINISH.match(line):
             continue
         match = SUMMARY.match(line)
         if not match:
@@ -272,21 +252,7 @@ def simulate(args, chains, sources):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan chain trace and shift simulation of scu_tile or scu")
-    parser.add_argument("level", choices=sorted(LEVELS))
-    parser.add_argument("--tile", required=True, help="stitched scu_tile netlist")
-    parser.add_argument("--top", help="stitched scu netlist, for the top level")
-    parser.add_argument("--out", required=True, help="build folder of this run")
-    parser.add_argument("--timeout", type=int, default=1800, help="simulation time-out, seconds")
-    args = parser.parse_args()
-
-    if args.level == "top" and not args.top:
-        netlist.fail("the top level needs --top")
-    sources = [("scu_tile", args.tile)] + ([("scu", args.top)] if args.level == "top" else [])
-    for label, path in sources:
-        if not os.path.isfile(path):
-            netlist.fail(f"netlist {path} does not exist")
-    os.makedirs(args.out, exist_ok=True)
+    args, sources = netlist.level_arguments("Scan chain trace and shift simulation of scu_tile or scu", LEVELS)
 
     try:
         graph, chains = trace(args.level, args.top, args.tile)
