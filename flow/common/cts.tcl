@@ -47,7 +47,7 @@ repair_timing -setup -setup_margin $setup_margin_ps
 # Where the tree leaves more hold misses than the repair's buffer limit,
 # the stage goes on with what was repaired, and the misses stay in the
 # reports for the next change.
-if {![info exists tree_hold_repair] || $tree_hold_repair} {
+if {[hold_repair_on]} {
   if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations} message]} {
     puts "Hold repair stopped: $message"
   }

@@ -17,13 +17,14 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 report_corner_summary eco_before
 
-# Routed databases with no hold miss at the fast corner pass through
-# unchanged, since each rerouting round moves other wires.
-if {[info exists tree_hold_repair] && !$tree_hold_repair} {
+if {![hold_repair_on]} {
   puts "Hold repair is off for this level: the routed database is kept"
   write_checkpoint eco
   exit
 }
+
+# Routed databases with no hold miss at the fast corner pass through
+# unchanged, since each rerouting round moves other wires.
 if {[scene_slack_ps ff min] >= 0.0} {
   puts [format "No hold miss at FF (worst %.1f ps): the routed database is kept" [scene_slack_ps ff min]]
   write_checkpoint eco
@@ -60,9 +61,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
+apply_route_adjustments
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin_ps -allow_setup_violations
 legalize_cells

@@ -17,9 +17,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
+apply_route_adjustments
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $report_dir/route_congestion.rpt
@@ -30,7 +28,7 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-if {![info exists tree_hold_repair] || $tree_hold_repair} {
+if {[hold_repair_on]} {
   repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 }
 global_route -start_incremental

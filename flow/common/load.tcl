@@ -62,6 +62,20 @@ proc legalize_cells {} {
   detailed_placement
 }
 
+# Hold repair after the tree, at global routing and on the routed database,
+# unless the level's settings turn it off
+proc hold_repair_on {} {
+  global tree_hold_repair
+  return [expr {![info exists tree_hold_repair] || $tree_hold_repair}]
+}
+
+proc apply_route_adjustments {} {
+  global route_adjustments
+  foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
+
 proc before_clock_tree {} {}
 proc after_clock_tree {} {}
 

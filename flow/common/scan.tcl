@@ -71,21 +71,26 @@ proc scan_flops_of_clock {clock_port} {
   return $flops
 }
 
-# Serpentine order over columns of a given width, up one column, down the next
-proc serpentine_order {flops column_um} {
+# Items in a serpentine over columns of a given width, up one column, down
+# the next. Each entry is an x, a y (DBU) and the item.
+proc serpentine_sort {entries column_um} {
   set column [dbu $column_um]
   set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
+  foreach entry $entries {
+    lassign $entry x y item
     set index [expr {$x / $column}]
     set key [expr {$index % 2 ? -$y : $y}]
-    lappend keyed [list $index $key $inst]
+    lappend keyed [list $index $key $item]
   }
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $entry 2]
   }
   return $ordered
+}
+
+proc serpentine_order {flops column_um} {
+  return [serpentine_sort [lmap inst $flops {list {*}[$inst getLocation] $inst}] $column_um]
 }
 
 # A synchronizer's first stage may not end a chain, where its output would
@@ -135,10 +140,10 @@ proc chain_output_net {port} {
 # Splits a clock domain's flops into segments, one a chain, and threads each
 # segment from its head port. Sinks already on a head port's net (a macro's
 # chain) move behind the segment; with none, the segment ends on its tail
-# port. Returns the chain lengths.
-proc stitch_scan_chains {clock_port head_ports tail_ports column_um} {
+# port. The order proc sets the flops' sequence. Returns the chain lengths.
+proc stitch_scan_chains {clock_port head_ports tail_ports column_um {order serpentine_order}} {
   set block [ord::get_db_block]
-  set flops [serpentine_order [scan_flops_of_clock $clock_port] $column_um]
+  set flops [$order [scan_flops_of_clock $clock_port] $column_um]
   set count [llength $head_ports]
   set size [expr {int(ceil([llength $flops] / double($count)))}]
 

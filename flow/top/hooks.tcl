@@ -259,7 +259,7 @@ proc tile_clock_offset_ps {} {
 }
 
 proc after_clock_tree {} {
-  global sram_clock_pins clock_root_buffer clock_buffers vt_list
+  global sram_clock_pins vt_list
   set block [ord::get_db_block]
   foreach entry $sram_clock_pins {
     lassign $entry iterm port_net

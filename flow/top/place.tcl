@@ -44,7 +44,7 @@ foreach box $blockages {
 # ----------------------------------------------------------------------------
 foreach domain $scan_domains {
   lassign $domain clock heads tails
-  puts "Scan chains of $clock: [stitch_scan_chains $clock $heads $tails $scan_column_um] flops"
+  puts "Scan chains of $clock: [stitch_scan_chains $clock $heads $tails $scan_column_um clock_branch_order] flops"
 }
 
 # ----------------------------------------------------------------------------

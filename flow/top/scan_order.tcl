@@ -8,15 +8,12 @@
 # inputs (-310 ps at FF on 6,097 endpoints in a trial). The top's chains
 # therefore take each clock net's flops together, in a serpentine, and the
 # groups in the order of their centres.
-rename serpentine_order location_order
-
-proc serpentine_order {flops column_um} {
+proc clock_branch_order {flops column_um} {
   array set members {}
   foreach inst $flops {
     lappend members([[[$inst findITerm CLK] getNet] getName]) $inst
   }
-  set column [dbu $column_um]
-  set keyed {}
+  set centres {}
   foreach net [array names members] {
     set x 0
     set y 0
@@ -26,13 +23,11 @@ proc serpentine_order {flops column_um} {
       incr y $inst_y
     }
     set count [llength $members($net)]
-    set index [expr {$x / $count / $column}]
-    set key [expr {$index % 2 ? -$y / $count : $y / $count}]
-    lappend keyed [list $index $key $net]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $net]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered {*}[location_order $members([lindex $entry 2]) $column_um]
+  foreach net [serpentine_sort $centres $column_um] {
+    lappend ordered {*}[serpentine_order $members($net) $column_um]
   }
   return $ordered
 }
