@@ -533,7 +533,7 @@ KNOWN_COMPILER_LINE = re.compile(r"asap7sc7p5t_SEQ_\w+\.v:\d+: sorry: ifnone wit
 
 
 def compile_icarus(top, sources, output, log):
-    command = ["iverilog", "-g2012", "-s", top, "-o", output] + sources
+    command = ["iverilog", "-g2012", "-I", HERE, "-s", top, "-o", output] + sources
     result = run(command, log, timeout=1800)
     unexpected = [line for line in result.splitlines() if line.strip() and not KNOWN_COMPILER_LINE.search(line)]
     if unexpected:

@@ -23,14 +23,14 @@ latest measured figure, with the run that measured it.
 |---|---|---|---|
 | core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +0.18 ps | runs/tile_6.rst, 2603b0d |
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
-| core_clk, top, placed, SS | 1,000 ps | +5.4 ps with ideal clocks; -122 ps at a clock gate after the trial tree | runs/top_clock.rst |
+| core_clk, top, placed, SS | 1,000 ps | +5.4 ps with ideal clocks; -122 ps at a clock gate after the trial tree | runs/top_clock.rst runs 13 and 14, 0a14b8f |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
 | Top size (synthesis) | about 18,000 cells, at most 36,000 | 38,640 cells, over the planned ceiling | runs/top.rst run 10 |
 | Coverage, both levels | 90% lines and branches | 100% and 100% | signoff --only coverage, 9d8f374 |
 | Tile mutants | 85% all, 70% control | 100%, 90% | runs/tile_6.rst |
-| Top mutants | 85% all, 70% control | 93.3%, 65%, not met | runs/mutants_top.rst |
+| Top mutants | 85% all, 70% control | 93.3%, 65%, control not met | make ci in a clean clone, 2fe0b45; survivors in runs/mutants_top.rst |
 | Tile utilization | 58% | 57.9% at the floorplan, 63.0% routed with tree and hold buffers | make check-floorplan and runs/tile_6.rst, 2603b0d |
 | SLVT share | <= 28% | 0% at both levels | runs/tile_6.rst |
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
