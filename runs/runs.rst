@@ -56,9 +56,9 @@ the tiles and SRAMs. Run 4a is the tile as ``make ci`` placed it in a clean
 clone, after the synthesis script began to enumerate ABC's cell names. (6)
 the top with the timing views of the routed tile of run 5; run 12's setup
 figure is before repair, and the hold figures of runs 12 and 13 are before
-hold repair for 12 and after it for 13 (see top_clock.rst). (7) still in the
-global router's extra iterations for overflow (38 of 100 reached) when the session
-ended. (8) run 14's placement with the tree builder's -no_insertion_delay,
+hold repair for 12 and after it for 13 (see top_clock.rst). (7) stopped in
+the global router's extra iterations for overflow, after 38 of 100, with no
+result. (8) run 14's placement with the tree builder's -no_insertion_delay,
 figures before repair; not in the flow.
 
 2 Records

@@ -92,5 +92,5 @@ made early, so the tiles' inputs miss hold by up to 549.7 ps
 needs its own earlier root, which the delay cells of run 12 cannot give.
 Run 15 is not in the flow.
 
-Run 14 was left in global routing, where the router was still removing
-overflow in its extra iterations, when the session's time ran out.
+Run 14 was stopped in global routing after 38 of the router's 100 extra
+iterations for overflow, and gave no routed database or overflow figure.
