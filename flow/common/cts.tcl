@@ -5,6 +5,11 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 
+# The level's own clock tree steps, where it has any
+if {[file exists $::env(LEVEL_DIR)/clock_tree.tcl]} {
+  source $::env(LEVEL_DIR)/clock_tree.tcl
+}
+
 read_corner_views {ss ff}
 read_checkpoint place
 read_sdc $sdc_func

@@ -31,6 +31,11 @@ proc split_clock_gates {max_sinks column_um} {
       set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
       set name [$gate getName]_copy$group
       set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      # The copy stays in its unit's fence with the gate and the flops, or
+      # the legalizer moves it and its subtree out (80 um in run 17)
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] addInst $copy
+      }
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }

@@ -16,6 +16,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis drives every constant input from one tie cell. At the top the
+# edge tiles' unused inputs then made one net of 1,012 pins across the die
+# (GRT-0281 in run 14's global routing). Each tied pin gets a tie cell of its
+# own beside it, which global placement then places.
+foreach {cell port} {TIELOx1 L TIEHIx1 H} {
+  set lib_cell [lindex [get_lib_cells [kit_cell $cell [lindex $vt_list 0]]] 0]
+  set library  [get_name [get_property $lib_cell library]]
+  repair_tie_fanout -separation 1.0 $library/[get_name $lib_cell]/$port
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # Routability mode is left off. It reads the tile array, which leaves the top

@@ -63,11 +63,6 @@ set clock_cluster_diameter_um  30
 set setup_margin_ps            10
 set hold_margin_ps             10
 
-# Hold is not repaired at the top until its clock tree is balanced through
-# the clock gates. With the present tree, repair inserted 11,233 buffers, met
-# its limit and left cells without a site, so the misses stay in the reports.
-set tree_hold_repair           0
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -30,8 +30,9 @@ top-image:     $(TOP_OUT)/place.png
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Synthesis reads the design's settings and the tiles' slow view alone
 $(TOP_OUT)/synth.inputs: FORCE
-	$(call record_inputs,$(TOP_RTL) flow/common/synth.tcl $(TOP_COMMON))
+	$(call record_inputs,$(TOP_RTL) $(SYNTH_SCRIPTS) flow/top/design.tcl $(TOP_MACROS))
 
 $(TOP_OUT)/synth.v: $(TOP_OUT)/synth.inputs
 	$(call run_logged,$(TOP_OUT)/logs/synth.log,env $(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/common/synth.tcl)
@@ -82,7 +83,7 @@ TOP_ROUTE_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=8 TILE_VIE
 TOP_ROUTE_OPENROAD := openroad -exit -no_init -no_splash -threads 8
 
 $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
-	$(call record_inputs,$< flow/common/cts.tcl flow/common/report.tcl flow/top/clock_gates.tcl \
+	$(call record_inputs,$< flow/common/cts.tcl flow/common/report.tcl flow/top/clock_tree.tcl flow/top/clock_gates.tcl \
 	  flow/common/scan.tcl flow/common/pins.tcl $(TOP_SDC) $(TOP_COMMON))
 
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/cts.inputs

@@ -1,0 +1,350 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl : scu clock tree steps, sourced by the clock tree stage
+# ----------------------------------------------------------------------------
+# The tree builder takes every clock sink that is not a flop as one sink of a
+# macro tree, and a clock gate's own subtree as its insertion delay; it then
+# delays the register tree until both meet. With the tiles on that macro
+# tree, their insertion delay set the target for everything, and the top's
+# flops came between 121 and 1,036 ps at SS (runs 11 to 15 in
+# runs/top_clock.rst). With the tiles off the net, the builder balanced the
+# clock gates and the register tree within 316 to 428 ps (run 16).
+#
+# So the tree is built in three parts:
+#  - the builder's tree for the top's flops and clock gates, with the tiles'
+#    and the SRAMs' clock pins taken off the net;
+#  - the SRAMs' clock pins then hang on the nearest leaf of the ungated
+#    register tree, as the SRAM's clock is one more register clock;
+#  - the tiles get a trunk of their own from the clock port: a root at the
+#    port, repeaters up to a split between the two tile rows, one buffer a
+#    row and one leaf buffer for each pair of neighbouring tiles. The builder
+#    cannot build that trunk in the same session (a second call stops in its
+#    characterization, CTS-0065).
+# Delay cells then go ahead of whichever part is early, the tiles' trunk or
+# the builder's tree, until the tiles' flops (clock pin plus the tile's
+# insertion delay from its view) and the top's flops meet within one cell.
+
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/top/clock_gates.tcl
+
+# Trunk buffers, and the longest wire that one of them drives on the way
+# from the port to the split
+set tile_trunk_buffer  BUFx16f
+set tile_trunk_step_um 120.0
+set clock_delay_buffer BUFx4
+
+proc before_clock_tree {} {
+  global sram_clock_pins tile_clock_pins
+  puts "Clock gate copies: [split_clock_gates 200 20.0]"
+  set block [ord::get_db_block]
+  set sram_clock_pins {}
+  set tile_clock_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+      set iterm [$inst findITerm clk]
+      lappend sram_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    } elseif {$master eq "scu_tile"} {
+      set iterm [$inst findITerm core_clk]
+      lappend tile_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+  puts "Tile clock pins taken off the tree: [llength $tile_clock_pins]"
+}
+
+# Whether a clock net comes from its port through buffers alone
+proc ungated_clock_net {net port_net} {
+  while {$net ne $port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc hang_sram_clocks {} {
+  global sram_clock_pins
+  set block [ord::get_db_block]
+  foreach entry $sram_clock_pins {
+    lassign $entry iterm port_net
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      set leaf 0
+      foreach sink [$net getITerms] {
+        if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf || ![ungated_clock_net $net $port_net]} {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no register tree leaf for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "%s clock on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# The legalizer keeps every cell out of a fence that is not its member, and
+# the level's legalization joins a buffer to a fence only where its whole
+# tree lies there. A clock tree spans every unit, so the builder's buffers
+# inside the sponge's, the join's and the control fences were moved out, up
+# to 60 um from their flops (run 17's trial: the control unit's flops 80 ps
+# late). A clock buffer inside a fence joins it when one of its loads lies in
+# the same fence.
+proc join_clock_buffers_to_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] ||
+        ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {$load_x >= $x0 && $load_x < $x1 && $load_y >= $y0 && $load_y < $y1} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+      break
+    }
+  }
+  return $joined
+}
+
+# A placed clock buffer driven by input_net; returns its output net
+proc clock_buffer {name cell x y input_net} {
+  global vt_list
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster [kit_cell $cell [lindex $vt_list 0]]]
+  set inst   [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Tile clock trunk from the port; positions in database units
+proc build_tile_trunk {} {
+  global tile_clock_pins tile_trunk_buffer tile_trunk_step_um
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm core_clk] getNet]
+  set step [ord::microns_to_dbu $tile_trunk_step_um]
+  set lift [ord::microns_to_dbu 1.0]
+
+  # Pins by row, west to east
+  array set rows {}
+  foreach entry $tile_clock_pins {
+    lassign $entry iterm
+    lassign [$iterm getAvgXY] found x y
+    lappend rows($y) [list $x $iterm]
+  }
+  set row_ys [lsort -integer [array names rows]]
+  set all_x {}
+  foreach y $row_ys {
+    set rows($y) [lsort -integer -index 0 $rows($y)]
+    foreach pin $rows($y) {
+      lappend all_x [lindex $pin 0]
+    }
+  }
+  set centre_x [expr {([tcl::mathfunc::min {*}$all_x] + [tcl::mathfunc::max {*}$all_x]) / 2}]
+  set split_y  [expr {([lindex $row_ys 0] + [lindex $row_ys end]) / 2}]
+
+  # Root at the port, and repeaters on the way up to the split
+  lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+  set core_y [[$block getCoreArea] yMin]
+  set net [clock_buffer tile_clock_root $tile_trunk_buffer $port_x $core_y $port_net]
+  set distance [expr {abs($centre_x - $port_x) + abs($split_y - $core_y)}]
+  set repeaters [expr {int(ceil(double($distance) / $step)) - 1}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    # Along x first, then up
+    set travelled [expr {$distance * $index / ($repeaters + 1)}]
+    set along_x [expr {abs($centre_x - $port_x)}]
+    if {$travelled <= $along_x} {
+      set x [expr {$port_x + ($centre_x > $port_x ? 1 : -1) * $travelled}]
+      set y $core_y
+    } else {
+      set x $centre_x
+      set y [expr {$core_y + $travelled - $along_x}]
+    }
+    set net [clock_buffer tile_clock_repeater_$index $tile_trunk_buffer $x $y $net]
+  }
+  set split_net [clock_buffer tile_clock_split $tile_trunk_buffer $centre_x $split_y $net]
+
+  # One buffer a row, one leaf for each pair of tiles
+  set leaves 0
+  foreach y $row_ys {
+    set row [lsearch $row_ys $y]
+    set row_net [clock_buffer tile_clock_row$row $tile_trunk_buffer $centre_x [expr {$y - $lift}] $split_net]
+    set pins $rows($y)
+    for {set first 0} {$first < [llength $pins]} {incr first 2} {
+      set pair [lrange $pins $first [expr {$first + 1}]]
+      set pair_x 0
+      foreach pin $pair {
+        incr pair_x [lindex $pin 0]
+      }
+      set pair_x [expr {$pair_x / [llength $pair]}]
+      set leaf_net [clock_buffer tile_clock_leaf${row}_[expr {$first / 2}] $tile_trunk_buffer \
+        $pair_x [expr {$y - $lift}] $row_net]
+      foreach pin $pair {
+        [lindex $pin 1] connect $leaf_net
+      }
+      incr leaves
+    }
+  }
+  puts "Tile clock trunk: $repeaters repeaters, [llength $row_ys] rows, $leaves leaves"
+}
+
+# The tiles' insertion delay at the slow corner, from their timing view
+proc tile_insertion_ps {} {
+  global tile_views
+  set file [open $tile_views/scu_tile_ss.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path in $tile_views/scu_tile_ss.lib"
+  }
+  return $value
+}
+
+# Mean arrival of the tiles' flops and of the top's flops, slow corner
+proc tile_clock_offset_ps {} {
+  set top [mean_clock_arrival core_clk ss]
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins u_tile_r*/core_clk] {
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss]
+    set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
+    incr count
+  }
+  set tiles [expr {$sum / $count + [tile_insertion_ps]}]
+  return [list $tiles $top]
+}
+
+# A delay cell between net and the given loads, placed at the driver
+proc insert_clock_delay {name net loads x y} {
+  global clock_delay_buffer
+  set delayed [clock_buffer $name $clock_delay_buffer $x $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+}
+
+proc after_clock_tree {} {
+  hang_sram_clocks
+  build_tile_trunk
+
+  # Arrivals are compared on legal positions: the legalizer moves clock
+  # buffers off the macros and out of other units' fences.
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [regexp {^(clkbuf|delaybuf|tile_clock)} [$inst getName]]} {
+      lappend before [list $inst {*}[$inst getLocation]]
+    }
+  }
+  puts "Clock buffers joined to the fence they stand in: [join_clock_buffers_to_regions]"
+  legalize_cells
+  set moves {}
+  foreach entry $before {
+    lassign $entry inst x y
+    lassign [$inst getLocation] new_x new_y
+    lappend moves [list [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}] [$inst getName]]
+  }
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+    puts [format "clock cell moved %.1f um: %s" {*}$move]
+  }
+
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set port_net [[$block findBTerm core_clk] getNet]
+  lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+  set port_y [[$block getCoreArea] yMin]
+  set tile_cells 0
+  set tree_cells 0
+  for {set round 0} {$round < 24} {incr round} {
+    lassign [tile_clock_offset_ps] tiles top
+    puts [format "tile flops at %.1f ps, top flops at %.1f ps (slow corner)" $tiles $top]
+    if {abs($top - $tiles) < 12.0} {
+      break
+    }
+    # The loads of the port net that the delay cell takes: the tiles' root
+    # alone, or everything else
+    set trunk {}
+    set tree  {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[string match tile_clock_* [[$iterm getInst] getName]]} {
+          lappend trunk $iterm
+        } else {
+          lappend tree $iterm
+        }
+      }
+    }
+    if {$top > $tiles} {
+      insert_clock_delay tile_clock_delay_$tile_cells $port_net $trunk $port_x $port_y
+      incr tile_cells
+    } else {
+      insert_clock_delay clock_tree_delay_$tree_cells $port_net $tree $port_x $port_y
+      incr tree_cells
+    }
+    estimate_parasitics -placement
+  }
+  puts "Clock delay cells: $tile_cells ahead of the tiles' trunk, $tree_cells ahead of the top's tree"
+}
