@@ -40,6 +40,11 @@ files the run used.
    13    scu              tree        0a14b8f (6)  -122.1   -2,731.3    -27.4     n/a        n/a       n/r       n/r
    14    scu              glob. route ab4ab1c (6)  n/r      n/r         n/r       (7)        n/a       n/r       n/r
    15    scu              tree        ab4ab1c (8)  -634.8   -116,506.6  -549.7    n/a        n/a       n/r       n/r
+   16    scu              tree        ab4ab1c (9)  n/r      n/r         n/r       n/a        n/a       n/r       n/r
+   7     scu_tile         final       b7347ec      (10)     (10)        (10)      0          (10)      29,054    (10)
+   17    scu              tree        b7347ec      -50.5    -78.5       +8.8      n/a        n/a       63,760    70,901 (72.7%)
+   17    scu              glob. route b7347ec      n/r      n/r         n/r       (11)       n/a       n/r       n/r
+   18    scu              tree        (12)         -34.3    -69.4       +7.1      n/a        n/a       63,566    70,884 (72.7%)
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -59,7 +64,15 @@ figure is before repair, and the hold figures of runs 12 and 13 are before
 hold repair for 12 and after it for 13 (see top_clock.rst). (7) stopped in
 the global router's extra iterations for overflow, after 38 of 100, with no
 result. (8) run 14's placement with the tree builder's -no_insertion_delay,
-figures before repair; not in the flow.
+figures before repair; not in the flow. (9) run 14's placement in scratch
+sessions with the tiles' and SRAMs' clock pins off the tree builder's net,
+arrivals only (top_clock.rst). (10) the tile rebuilt from its floorplan with
+the scripts of b7347ec: its netlist and its LEF and Liberty views are
+identical to run 6's, so run 6's sign-off stands for it. (11) stopped after
+25 of 100 extra iterations; one extra iteration in a scratch session left
+13,595 overflow. (12) the commit that adds the challenge unit's fence. At
+the top from run 17 on, cells are all instances and area is the cell area
+with the tiles and SRAMs, over the core.
 
 2 Records
 =========

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================
-Top clock tree trials, runs 11-15
+Top clock tree trials, runs 11-18
 ==================================
 
 The top was placed with the routed tile's timing views (run tile 5) and
@@ -94,3 +94,81 @@ Run 15 is not in the flow.
 
 Run 14 was stopped in global routing after 38 of the router's 100 extra
 iterations for overflow, and gave no routed database or overflow figure.
+
+Run 16: the tree builder without the tiles
+==========================================
+
+Run 16 read run 14's placement in scratch sessions (not in the flow), took
+the tiles' and the SRAMs' clock pins off the net before the tree builder,
+and measured the arrivals at SS on placement parasitics before any repair.
+With the builder's defaults the top's 7,929 flops came at 316 to 428 ps
+(mean 358 ps), the clock gates' clock pins at 184 to 344 ps, and the builder
+put 21 delay buffers ahead of the register tree to meet the gated branches.
+With ``-no_insertion_delay`` the register tree came at 286 to 340 ps and the
+result FIFO's gated flops at 474 to 496 ps. A second call of the builder in
+the same session, for the tiles' branch alone, stopped in its
+characterization (CTS-0065) whether it came before or after the main call.
+
+Run 17: a trunk for the tiles, clock buffers kept in their fences
+==================================================================
+
+The tiles' clock pins got a buffered trunk from the port of their own
+(flow/top/clock_tree.tcl): a root at the port, repeaters on the way up to a
+split between the tile rows, one buffer a row, one leaf for each pair of
+tiles. Delay cells then go ahead of the trunk or of the builder's tree,
+whichever is early. Trials on run 14's placement, in scratch sessions:
+
+.. table:: Run 17 trials, SS, placement parasitics, before repair
+
+   ================================================  ==============  ============  =================
+   Trial                                             Tile pins ps    Flops ps      Largest move um
+   ================================================  ==============  ============  =================
+   BUFx12 trunk, a repeater every 80 um              268 to 271      454 to 714    82
+   BUFx16f trunk, a repeater every 120 um            220 to 223      384 to 643    82
+   + clock gate copies and clock buffers in fences   220 to 223      384 to 538    25
+   ================================================  ==============  ============  =================
+
+In the first two trials, legalization moved the sponge's clock gate copies
+out of the sponge's fence, since a copy had no group, and with them their
+subtrees (82 um). It also moved the register tree's buffers out of the
+control unit's, the join's and the sponge's fences, since the level's
+legalization joins a buffer to a fence only where its whole tree lies there:
+the control unit's flops came up to 80 ps late. Copies now join their gate's
+fence, and a clock buffer that stands in a fence with one of its loads joins
+that fence. The trunk's stages of about 44 ps made the tiles' flops
+(clock pin plus the tile's insertion delay of 229 ps) 451 ps at SS, so three
+delay cells went ahead of the builder's tree; the tiles and the top's flops
+then met within 12 ps. The last trial missed setup by 386 ps and hold by
+125 ps before repair.
+
+Run 17 in the flow (commit b7347ec) rebuilt the top from synthesis with
+these steps, and with a tie cell of its own for every tied pin (one TIELO
+cell had driven 1,012 tile pins across the die). After the tree, setup
+repair took the worst path from -247.5 ps to -20.3 ps, hold repair added
+7,240 buffers (most at the SRAMs' data inputs, which need 50 ps of hold) and
+met its 10 ps margin, and after legalization the stage ended at -50.5 ps
+setup (SS) and +8.8 ps hold (FF), 63,760 instances. Run 13's tree had left
+-122.1 ps and -27.4 ps after 11,233 buffers.
+
+Global routing of run 17 did not converge: it was stopped after 25 of its
+100 extra iterations. A global route of one extra iteration on its database,
+in a scratch session, left 13,595 overflow (M2 7,034, M4 4,243, M3 1,084,
+M6 911), and 9,561 of it lay on gcells without capacity over tile r0c0 and
+its west margin. Placement had split the challenge unit between the west
+margin and the channel east of r0c0, so its inner nets crossed the tile,
+which has no horizontal track.
+
+Run 18: the challenge unit in a fence
+=====================================
+
+Run 18 (commit of this record) gives the challenge unit a fence in the west
+margin beside r0c0 (12 x 56 um, about 270 um2 of cells) and rebuilt the top
+from the floorplan. The tree came out as in run 17: four delay cells ahead
+of the builder's tree (tiles' flops at 451.6 ps, the top's at 463.1 ps),
+7,254 hold buffers, and after the stage -34.3 ps setup (SS) and +7.1 ps
+hold (FF). A global route of one extra iteration left 5,754 overflow (M4
+3,129, M6 1,054, M3 755, M2 478). 3,322 of it lies over SRAM 0 of column 0
+(x 100 to 117 um), where M6 is the only horizontal layer: 1,078 nets of the
+band cross that SRAM, 558 of them from the sequencer in the control unit's
+region to the feeders' logic east of it, against about 1,155 M6 tracks over
+the SRAM and 400 in the strips above and below it.

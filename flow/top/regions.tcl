@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# regions.tcl : sponge fence, control and join regions of scu
+# regions.tcl : sponge fence, control, join and challenge regions of scu
 # ----------------------------------------------------------------------------
 
 # Leaf cells of one RTL instance, by the path prefix that synthesis keeps
@@ -57,3 +57,15 @@ fence sponge EXCLUSIVE [list 40 $strip_top 100 $row_y(0)] {u_sponge}
 set join_y [expr {[lindex $keepout 3] + 32.0}]
 fence control INCLUSIVE [list 0 [lindex $keepout 3] 40 $join_y] {u_ahb u_cdc u_sequencer}
 fence join    INCLUSIVE [list 0 $join_y 40 $row_y(0)] {u_join}
+
+# ----------------------------------------------------------------------------
+# Challenge
+# ----------------------------------------------------------------------------
+# The challenge unit (about 270 um2 of cells) takes the west margin beside
+# tile r0c0, above the join and the control unit, which trade its squeeze
+# and its results. Left free, global placement split it between that margin
+# and the channel east of r0c0, so its inner nets crossed the tile, which
+# leaves no horizontal track: 9,561 of the 13,595 overflow of run 17's global
+# routing lay over r0c0 and its margin.
+set challenge_top [expr {$row_y(0) + 56.0}]
+fence challenge INCLUSIVE [list 0 $row_y(0) $west_margin $challenge_top] {u_challenge}
