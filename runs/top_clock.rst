@@ -172,3 +172,78 @@ hold (FF). A global route of one extra iteration left 5,754 overflow (M4
 band cross that SRAM, 558 of them from the sequencer in the control unit's
 region to the feeders' logic east of it, against about 1,155 M6 tracks over
 the SRAM and 400 in the strips above and below it.
+
+Run 19: routing shares for the band
+===================================
+
+Run 19 rebuilt the top from the floorplan with lower shares of free tracks
+for global routing (M6 0, since over the SRAMs it is the only horizontal
+layer; M2 0.15, M3 0.10, M4 to M7 0.05). Placement and the tree gave the
+same figures as run 18, so the flow repeats exactly. Global routing removed
+its overflow after 13 extra iterations (a scratch session with these
+shares needed 20, one with M6 alone lowered had not after 37). After repair
+on global-route parasitics (92 buffers for slew, 670 more for hold) the
+stage ended at -482.0 ps setup (SS) and -332.8 ps hold (FF) in 1,725 s, and
+was not routed further.
+
+The cause is in the clock nets' global routes. To remove overflow the router
+sent some of them far round the band's crowded channels: the feeder data
+clock of column 0 spans 48 um between its pins but got 409 um of route, a
+delay net of the register tree 363 um for 61, and 20 clock nets each got 78
+to 361 um more than their pins' span, among them the result FIFO's and the
+sponge's. The feeder data clock's far leaf then came 206 ps after its driver
+at FF. These nets lie where hold repair had put most of its buffers, in the
+channels between the SRAMs.
+
+Run 20: SRAM clocks ahead of the flops
+======================================
+
+Run 20 hung each SRAM's clock pin on a register tree net that switches
+about 100 ps before the top's flops, to spare the hold buffers at the
+SRAMs' inputs. Hold repair after the tree still added 6,244 buffers (7,254
+in run 18): most of them were not at the SRAMs but on paths between gated
+branches, such as the table stream's registers to the feeders' read data
+registers. A count by the first cell after each chain of hold buffers, on
+the tree's database, found 528 ahead of the table stream's data registers,
+about 1,030 ahead of the feeders' data registers, some 360 ahead of SRAM
+inputs and about 3,700 ahead of logic cells. Global
+routing removed its overflow in 15 extra iterations, but again sent clock
+nets round the channels (a register tree delay net got 365 um of route for
+61 um between its pins, the result FIFO's entry clocks 80 to 125 um more
+than their spans), and the stage ended at -442.5 ps setup (SS) and
+-179.4 ps hold (FF) after 1,169 more hold buffers. The SRAM taps, chosen by
+arrival and with 4 um of distance counted as 1 ps, lay up to 72 um from the
+SRAMs.
+
+Run 21: leaves balanced by delay cells
+======================================
+
+Trials on run 20's placement, in scratch sessions, then the flow from the
+clock tree stage (this commit). After the builder's tree and legalization,
+every leaf (a cell that drives flops' clock pins) whose flops' mean arrival
+at SS lies a delay cell (about 24 ps) or more before the 95th percentile of
+the leaves' means gets delay cells ahead of its clock input, in two passes.
+The SRAMs then hang on a tap within 30 um through a buffer of their own,
+with delay cells for a tap that switches early; a clock buffer that the
+builder put on a macro or on the keep-out first moves beside it. Arrivals
+at SS on placement parasitics, before repair:
+
+.. table:: Run 21 trials
+
+   ========================================  ===============  =================  =================
+   Trial                                     Top flops ps     Register tree ps   Largest move um
+   ========================================  ===============  =================  =================
+   Run 20's tree                             306 to 438       338 to 396         85
+   Leaves balanced, SRAM pins on the taps    443 to 661       449 to 592         85
+   + SRAM buffers, clock cells off macros    461 to 659       464 to 659         22
+   + delay cells in their leaf's fence       430 to 522       431 to 522         22
+   ========================================  ===============  =================  =================
+
+In the second trial the SRAMs' pins and their wires, hung straight on the
+taps, slowed the nets under them (the column 0 feeder's data gate came 120
+ps late). In the third, delay cells ahead of leaves inside fences were moved
+out of the fences by legalization, and the register tree came up to 659 ps.
+In the last, the gated branches came within 430 to 458 ps; the register
+tree keeps a few leaves up to 522 ps. The tiles' flops came at 451.6 ps
+against the top's mean of 444.2 ps, with one delay cell ahead of the
+builder's tree. The balancing added 2,046 delay cells.

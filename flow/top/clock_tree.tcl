@@ -9,11 +9,14 @@
 # runs/top_clock.rst). With the tiles off the net, the builder balanced the
 # clock gates and the register tree within 316 to 428 ps (run 16).
 #
-# So the tree is built in three parts:
+# So the tree is built in four steps:
 #  - the builder's tree for the top's flops and clock gates, with the tiles'
 #    and the SRAMs' clock pins taken off the net;
-#  - the SRAMs' clock pins then hang on the nearest leaf of the ungated
-#    register tree, as the SRAM's clock is one more register clock;
+#  - delay cells ahead of every early leaf of that tree, until the leaves
+#    meet the latest of them (see below);
+#  - the SRAMs' clock pins hang, each through a buffer of its own, on a net
+#    of the ungated register tree that switches some 100 ps before the top's
+#    flops (see below);
 #  - the tiles get a trunk of their own from the clock port: a root at the
 #    port, repeaters up to a split between the two tile rows, one buffer a
 #    row and one leaf buffer for each pair of neighbouring tiles. The builder
@@ -72,42 +75,91 @@ proc ungated_clock_net {net port_net} {
   return 1
 }
 
+# The SRAMs need 50 ps of hold at their inputs, which the flops that feed
+# them launch on the same clock. Hung on the nearest leaf of the register
+# tree, an SRAM was clocked as late as those flops or later (run 18). Each
+# SRAM's clock pin therefore hangs, through a buffer of its own, on the net
+# of the ungated register tree within reach whose driver switches latest but
+# at least sram_clock_advance_ps before the top's flops' mean arrival at SS,
+# with delay cells that make up for a tap that switches earlier.
+# Without the buffer, the pins and their wires slowed the nets they hung on
+# and every flop behind them (up to 120 ps in run 21's trials). Reads gain
+# the advance and have setup to spare: the SRAM's clock-to-output is 218 ps
+# in a 1,000 ps cycle.
+set sram_clock_advance_ps 100.0
+set sram_clock_reach_um   30.0
+
+proc clock_arrival_ps {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk ss]} {
+    error "no core_clk arrival at SS on $pin_name"
+  }
+  return [sta::time_sta_ui [dict get $arrivals core_clk ss]]
+}
+
 proc hang_sram_clocks {} {
-  global sram_clock_pins
+  global sram_clock_pins sram_clock_advance_ps sram_clock_reach_um clock_delay_buffer
   set block [ord::get_db_block]
+  # The SRAM's own buffer takes about 24 ps
+  set target [expr {[mean_clock_arrival core_clk ss] - $sram_clock_advance_ps - 24.0}]
+  set index 0
+
+  # Register tree nets early enough, with their drivers' places
+  set taps {}
+  foreach entry $sram_clock_pins {
+    lassign $entry iterm port_net
+    break
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![ungated_clock_net $net $port_net]} {
+      continue
+    }
+    set arrival [clock_arrival_ps [$inst getName]/Y]
+    if {$arrival <= $target} {
+      lappend taps [list $net $arrival {*}[$inst getLocation]]
+    }
+  }
+  if {![llength $taps]} {
+    error "no register tree net switches before [format %.1f $target] ps"
+  }
+
+  set reach [ord::microns_to_dbu $sram_clock_reach_um]
   foreach entry $sram_clock_pins {
     lassign $entry iterm port_net
     lassign [$iterm getAvgXY] found x y
+    # The latest tap within reach, or else the nearest one
     set best ""
-    set best_distance 0
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf* [$inst getName]]} {
-        continue
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$distance <= $reach} {
+        set score [expr {$target - $arrival}]
+      } else {
+        set score [expr {1e6 + $distance}]
       }
-      set net [[$inst findITerm Y] getNet]
-      set leaf 0
-      foreach sink [$net getITerms] {
-        if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-          set leaf 1
-          break
-        }
-      }
-      if {!$leaf || ![ungated_clock_net $net $port_net]} {
-        continue
-      }
-      lassign [$inst getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      if {$best eq "" || $score < $best_score} {
+        set best $tap
+        set best_score $score
       }
     }
-    if {$best eq ""} {
-      error "no register tree leaf for [[$iterm getInst] getName]"
+    lassign $best net arrival tap_x tap_y
+    # A buffer of its own beside the SRAM keeps the pin and its wire off the
+    # register tree's net, and delay cells of about 24 ps each make up for
+    # a tap that switches early
+    set cells [expr {1 + max(0, int(round(($target - $arrival) / 24.0)))}]
+    set sram_net $net
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set sram_net [clock_buffer sram_clock_buffer_[incr index] $clock_delay_buffer $x $y $sram_net]
     }
-    $iterm connect $best
-    puts [format "%s clock on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    $iterm connect $sram_net
+    puts [format "%s clock on %s through %d cells, tap at %.1f ps at SS (target %.1f ps), %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] $cells $arrival $target \
+      [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDbUnitsPerMicron])}]]
   }
 }
 
@@ -116,8 +168,10 @@ proc hang_sram_clocks {} {
 # tree lies there. A clock tree spans every unit, so the builder's buffers
 # inside the sponge's, the join's and the control fences were moved out, up
 # to 60 um from their flops (run 17's trial: the control unit's flops 80 ps
-# late). A clock buffer inside a fence joins it when one of its loads lies in
-# the same fence.
+# late). Joining only the buffers with a load in their fence still moved
+# register tree buffers by 85 um (runs 18 to 20), from the keep-out, whose
+# sides are fences. A clock buffer on a macro or on the keep-out now moves
+# just beside it, and one that then stands in a fence joins it.
 proc join_clock_buffers_to_regions {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -130,6 +184,20 @@ proc join_clock_buffers_to_regions {} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
     }
   }
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set core  [$block getCoreArea]
+  set gap   [ord::microns_to_dbu 1.0]
+  set moved 0
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] ||
@@ -140,31 +208,46 @@ proc join_clock_buffers_to_regions {} {
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
       continue
     }
+    # Off a macro or the keep-out, to the nearest point beside it
     lassign [$inst getLocation] x y
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1 group
+    foreach box $obstacles {
+      lassign $box x0 y0 x1 y1
       if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
         continue
       }
-      foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        if {$load_x >= $x0 && $load_x < $x1 && $load_y >= $y0 && $load_y < $y1} {
-          $group addInst $inst
-          incr joined
+      set sides [list [list [expr {$x - $x0}] [expr {$x0 - $gap}] $y] \
+                      [list [expr {$x1 - $x}] [expr {$x1 + $gap}] $y] \
+                      [list [expr {$y - $y0}] $x [expr {$y0 - $gap}]] \
+                      [list [expr {$y1 - $y}] $x [expr {$y1 + $gap}]]]
+      foreach side [lsort -integer -index 0 $sides] {
+        lassign $side distance new_x new_y
+        if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]} {
+          $inst setLocation $new_x $new_y
+          set x $new_x
+          set y $new_y
+          incr moved
           break
         }
       }
       break
     }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+        continue
+      }
+      $group addInst $inst
+      incr joined
+      break
+    }
   }
+  puts "Clock buffers moved off macros and the keep-out: $moved"
   return $joined
 }
 
-# A placed clock buffer driven by input_net; returns its output net
-proc clock_buffer {name cell x y input_net} {
+# A placed clock buffer driven by input_net, in the given group if any;
+# returns its output net
+proc clock_buffer {name cell x y input_net {group NULL}} {
   global vt_list
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster [kit_cell $cell [lindex $vt_list 0]]]
@@ -175,6 +258,9 @@ proc clock_buffer {name cell x y input_net} {
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   return $net
 }
 
@@ -285,16 +371,98 @@ proc insert_clock_delay {name net loads x y} {
   }
 }
 
-proc after_clock_tree {} {
-  hang_sram_clocks
-  build_tile_trunk
+# ----------------------------------------------------------------------------
+# Leaf balancing
+# ----------------------------------------------------------------------------
+# The builder balances each clock gate's subtree as one sink, and its flops
+# came 305 to 438 ps at SS with the gates' subtrees up to 100 ps apart (run
+# 20). Hold repair then put 6,244 buffers on paths between such branches,
+# most of them in the crowded channels between the SRAMs, and the global
+# router sent clock nets hundreds of microns round those channels. Every
+# leaf, that is every cell that drives flops' clock pins, whose flops' mean
+# arrival lies a delay cell or more before the latest leaves (a percentile
+# of the leaves' means), gets delay cells ahead of its clock input.
 
+# Flops' clock pins by the cell that drives them
+proc clock_leaf_groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver [$it getInst] } }
+    if {$driver eq ""} continue
+    dict lappend groups [$driver getName] "[$inst getName]/CLK"
+  }
+  return $groups
+}
+
+set clock_balance_cells 0
+
+proc balance_clock_leaves {percentile step_ps rounding} {
+  global clock_delay_buffer
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set groups [clock_leaf_groups]
+  set means [dict create]
+  set all {}
+  dict for {driver pins} $groups {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      set pin_object [sta::find_pin $pin]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin_object vertices] 0] rise]
+      if {![dict exists $arrivals core_clk ss]} continue
+      set sum [expr {$sum + [sta::time_sta_ui [dict get $arrivals core_clk ss]]}]
+      incr count
+    }
+    if {!$count} continue
+    dict set means $driver [expr {$sum / $count}]
+    lappend all [expr {$sum / $count}]
+  }
+  set sorted [lsort -real $all]
+  set target [lindex $sorted [expr {int(floor($percentile * ([llength $sorted] - 1)))}]]
+  set cells 0
+  set leaves 0
+  dict for {driver mean} $means {
+    set steps [expr {($target - $mean) / $step_ps}]
+    set count [expr {$rounding eq "floor" ? int(floor($steps)) : int(round($steps))}]
+    if {$count < 1} continue
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL"} {
+      error "clock leaf driver $driver not found"
+    }
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "clock leaf driver $driver ($master) has no clock input"
+    }
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    $input disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set net [clock_buffer clock_balance_$::clock_balance_cells $clock_delay_buffer $x $y $net \
+                 [$inst getGroup]]
+      incr ::clock_balance_cells
+      incr cells
+    }
+    $input connect $net
+    incr leaves
+  }
+  puts [format "Leaf balancing: target %.1f ps, %d delay cells ahead of %d of %d leaves" $target $cells $leaves [dict size $means]]
+}
+
+proc after_clock_tree {} {
   # Arrivals are compared on legal positions: the legalizer moves clock
   # buffers off the macros and out of other units' fences.
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && [regexp {^(clkbuf|delaybuf|tile_clock)} [$inst getName]]} {
+    if {[[$inst getMaster] getType] eq "CORE" && [regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
       lappend before [list $inst {*}[$inst getLocation]]
     }
   }
@@ -309,6 +477,20 @@ proc after_clock_tree {} {
   foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
     puts [format "clock cell moved %.1f um: %s" {*}$move]
   }
+
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  # The second pass adds a cell only where a whole one is missing, as the
+  # first pass's cells also delay the nets above them a little
+  foreach rounding {round floor} {
+    estimate_parasitics -placement
+    balance_clock_leaves 0.95 24.0 $rounding
+  }
+  legalize_cells
+  estimate_parasitics -placement
+  hang_sram_clocks
+  build_tile_trunk
+  legalize_cells
 
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1

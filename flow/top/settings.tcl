@@ -66,5 +66,9 @@ set hold_margin_ps             10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Layers and the share of their tracks that global routing leaves free
-set route_adjustments {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+# Layers and the share of their tracks that global routing leaves free.
+# Over the SRAMs, which block M1 to M4, M6 is the only horizontal layer, and
+# about 1,080 nets of the band cross SRAM 0 of column 0 on their way east.
+# With the tile's shares the global router had not removed its overflow
+# after 35 extra iterations (run 18); with these it did in 20.
+set route_adjustments {M2 0.15 M3 0.10 M4 0.05 M5 0.05 M6 0.0 M7 0.05}
