@@ -206,15 +206,28 @@ flops in a serpentine over 20 um columns.
 
 At the top, the tree builder would put the tiles and the clock gates on one
 macro tree balanced for the tiles' insertion delay, which clocks the gates,
-and every flop behind them, a tile's insertion delay early. The tiles
-therefore hang on a root buffer of their own at the clock port, below which
-the builder makes a separate tree. Delay cells are then added ahead of that
-buffer until the mean arrival at the tiles' flops (arrival at the tile pin
-plus the insertion delay of the tile's timing view) is within one cell's
-delay of the mean arrival at the top's flops, at SS. The SRAMs' clock pins
-are taken off the net while the tree is built and then hung on the nearest
-leaf of the ungated register tree, so that they are clocked with the flops
-that they exchange data with.
+and every flop behind them, a tile's insertion delay early. The top's tree
+is therefore built in steps (flow/top/clock_tree.tcl):
+
+- The tiles' and the SRAMs' clock pins are taken off the net, and the
+  builder makes the tree of the top's flops and clock gates. A clock buffer
+  that it puts on a macro or on the keep-out moves just beside it, and a
+  clock buffer that stands in a unit's fence joins that fence.
+- Every leaf of that tree (a cell that drives flops' clock pins) whose
+  flops' mean arrival at SS lies a delay cell or more before the 95th
+  percentile of the leaves' means gets BUFx4 delay cells ahead of its clock
+  input, in its own fence.
+- Each SRAM's clock pin hangs, through a buffer of its own, on a net of the
+  ungated register tree within 30 um that switches about 100 ps before the
+  top's flops, with delay cells for a tap that switches earlier. The SRAMs
+  need 50 ps of hold at their inputs, and reads have time to spare.
+- The tiles get a trunk of their own from the clock port: a root at the
+  port, repeaters at most 120 um apart up to a split between the tile rows,
+  one buffer a row and one leaf buffer for each pair of tiles, all BUFx16f.
+- Delay cells go ahead of the trunk or of the builder's tree, whichever is
+  early, until the mean arrival at the tiles' flops (arrival at the tile pin
+  plus the insertion delay of the tile's timing view) is within one cell's
+  delay of the mean arrival at the top's flops, at SS.
 
 5 Floorplan
 ===========
@@ -248,7 +261,9 @@ keep-out, x 40 to 100 um over the full band height, below the chain ends of
 column 0. Each column's two SRAMs stand upright and face their feeder
 between them, and the pairs are shifted east of their columns to make room
 for the sponge. The AHB-Lite slave, the crossings and the sequencer sit
-above the keep-out at the west edge.
+above the keep-out at the west edge, the join above them, and the challenge
+unit in the west margin beside tile r0c0, 56 um up from the band, so that
+its nets never cross a tile, whose area has no horizontal track.
 
 Stream pins lie on the south edge east of the keep-out: column c's input
 slot below its SRAM pair and the result pins below the sponge. AHB-Lite and

@@ -10,9 +10,10 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 ![Routed tile, wires M2 to M6](runs/scu_tile_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
-(`SIGNOFF PASS scu_tile`, run tile 6). The top is placed, but its clock tree
-does not yet meet timing through its clock gates, and it has no routed
-database, GDS or whole sign-off run (see Status).
+(`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7). The
+top's clock tree now balances its gated branches, and its global routing
+ends without overflow (run 21), but the top has no whole sign-off run yet
+(see Status).
 
 ## Targets and results
 
@@ -23,7 +24,8 @@ latest measured figure, with the run that measured it.
 |---|---|---|---|
 | core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +0.18 ps | runs/tile_6.rst, 2603b0d |
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
-| core_clk, top, placed, SS | 1,000 ps | +5.4 ps with ideal clocks; -122 ps at a clock gate after the trial tree | runs/top_clock.rst runs 13 and 14, 0a14b8f |
+| core_clk, top, after the tree, SS | 1,000 ps | -47.1 ps (din_valid to a clock gate's enable), hold +8.5 ps at FF, placement parasitics | runs/top_clock.rst run 21, b61a8f8 |
+| core_clk skew across the levels | within 100 ps, routed | not measured routed; after the tree at SS the top's flops came 430 to 522 ps and the tiles' flops 451.6 ps on average (placement parasitics) | runs/top_clock.rst run 21 |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
@@ -99,15 +101,18 @@ GDS with `SIGNOFF PASS`.
 
 Open:
 
-- The top's clock tree. The tree builder balances a clock gate as one sink,
-  so the flops behind a gate come late by the depth of its subtree, and the
-  gate's enable has less than a cycle. After two trials (runs/top_clock.rst)
-  the worst setup path ends at a clock gate's enable (-122 ps after repair)
-  and hold repair needs more than 11,000 buffers. The builder delays the
-  register tree by 480 ps to meet its deepest gated branch. The top is
-  therefore not routed, and its GDS, whole `signoff run`, flat timing, skew
-  across the levels, top pin alignment after routing and the top's scan and
-  reset simulations on the routed netlist have not run.
+- The top's physical build. The clock tree (runs/top_clock.rst, runs 11 to
+  21) now takes the tiles and SRAMs off the tree builder's net, balances the
+  builder's leaves with delay cells, clocks the SRAMs about 100 ps ahead of
+  their flops through buffers of their own, and gives the tiles a trunk of
+  their own. Global routing ends without overflow once the challenge unit
+  has a fence beside tile r0c0 and M6, the only horizontal layer over the
+  SRAMs, is left whole. Hold repair still adds about 5,500 buffers after the
+  tree. The worst setup path after the tree runs from din_valid to a clock
+  gate's enable (-47.1 ps). Detailed routing, GDS, the whole `signoff run`
+  of the top, flat timing, skew across the levels, top pin alignment after
+  routing and the top's scan and reset simulations on a routed netlist had
+  not run when this was written.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
@@ -118,7 +123,10 @@ Open:
   from a clean checkout.
 - Any change to a stage script or to a level's settings rebuilds that level
   from its first stage that reads the file, and the settings are read by
-  every stage, so a settings change costs a whole rebuild.
+  every stage from the floorplan on, so a settings change costs a rebuild
+  from the floorplan. The top's synthesis reads only its design file and
+  the tiles' slow view, and the top's clock tree steps
+  (flow/top/clock_tree.tcl) are read by the clock tree stage alone.
 - In scu_sponge the header clear still tests absorb_valid && absorb_header,
   though absorb_header now implies absorb_valid, and in scu_sequencer
   round_absorb and absorb_next are the same event one cycle apart.
