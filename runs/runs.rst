@@ -45,6 +45,10 @@ files the run used.
    17    scu              tree        b7347ec      -50.5    -78.5       +8.8      n/a        n/a       63,760    70,901 (72.7%)
    17    scu              glob. route b7347ec      n/r      n/r         n/r       (11)       n/a       n/r       n/r
    18    scu              tree        (12)         -34.3    -69.4       +7.1      n/a        n/a       63,566    70,884 (72.7%)
+   19    scu              glob. route (13)         -482.0   -57,754.3   -332.8    0          n/a       n/r       n/r
+   20    scu              tree        (14)         -36.9    -77.2       +9.2      n/a        n/a       n/r       n/r
+   20    scu              glob. route (14)         -442.5   -29,766.7   -179.4    0          n/a       n/r       n/r
+   21    scu              tree        b61a8f8      -47.1    -338.3      +8.5      n/a        n/a       63,835    70,964 (72.7%)
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -72,7 +76,9 @@ identical to run 6's, so run 6's sign-off stands for it. (11) stopped after
 25 of 100 extra iterations; one extra iteration in a scratch session left
 13,595 overflow. (12) the commit that adds the challenge unit's fence. At
 the top from run 17 on, cells are all instances and area is the cell area
-with the tiles and SRAMs, over the core.
+with the tiles and SRAMs, over the core. (13) the scripts of 9194e56 with
+the routing shares that b61a8f8 commits. (14) run 19's placement with SRAM
+taps by arrival, a step that b61a8f8 replaces.
 
 2 Records
 =========

@@ -247,3 +247,17 @@ In the last, the gated branches came within 430 to 458 ps; the register
 tree keeps a few leaves up to 522 ps. The tiles' flops came at 451.6 ps
 against the top's mean of 444.2 ps, with one delay cell ahead of the
 builder's tree. The balancing added 2,046 delay cells.
+
+Run 21 in the flow (commit b61a8f8) repeated the last trial's tree exactly
+(2,046 balancing cells, tiles' flops 451.6 ps against the top's 444.2 ps).
+Hold repair after the tree still added 5,455 buffers (6,244 in run 20): with
+latencies near 450 ps that part near the root, the 5% derates alone take
+some 40 ps of hold from paths between branches, and the scan chains' short
+paths need it. After the stage, on placement parasitics: setup -47.1 ps at
+SS, from din_valid to a clock gate's enable (the gate's clock comes 250 ps
+before its flops'), and hold +8.5 ps at FF; 63,835 instances. Global routing
+removed its overflow in 18 extra iterations, without the long clock detours
+of runs 19 and 20: on global-route parasitics setup repair left -40.5 ps at
+the same enable, and hold repair started from -28.8 ps (-179.4 ps in run
+20) and added 181 buffers. Legalization then found no site within 60 um for
+37 cells and moved cells up to 92 um in its retry.
