@@ -225,7 +225,8 @@ at SS lies a delay cell (about 24 ps) or more before the 95th percentile of
 the leaves' means gets delay cells ahead of its clock input, in two passes.
 The SRAMs then hang on a tap within 30 um through a buffer of their own,
 with delay cells for a tap that switches early; a clock buffer that the
-builder put on a macro or on the keep-out first moves beside it. Arrivals
+builder put on a macro or on the keep-out first moves beside it (it had
+put 58 on SRAMs and 5 on tiles). Arrivals
 at SS on placement parasitics, before repair:
 
 .. table:: Run 21 trials

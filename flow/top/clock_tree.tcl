@@ -169,9 +169,10 @@ proc hang_sram_clocks {} {
 # inside the sponge's, the join's and the control fences were moved out, up
 # to 60 um from their flops (run 17's trial: the control unit's flops 80 ps
 # late). Joining only the buffers with a load in their fence still moved
-# register tree buffers by 85 um (runs 18 to 20), from the keep-out, whose
-# sides are fences. A clock buffer on a macro or on the keep-out now moves
-# just beside it, and one that then stands in a fence joins it.
+# register tree buffers by 85 um (runs 18 to 20): the builder had put 58
+# clock buffers on SRAMs and 5 on tiles. A clock buffer on a macro or on the
+# keep-out now moves just beside it (the largest move was then 22 um), and
+# one that then stands in a fence joins it.
 proc join_clock_buffers_to_regions {} {
   set block [ord::get_db_block]
   set boxes {}
