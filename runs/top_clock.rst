@@ -261,4 +261,8 @@ removed its overflow in 18 extra iterations, without the long clock detours
 of runs 19 and 20: on global-route parasitics setup repair left -40.5 ps at
 the same enable, and hold repair started from -28.8 ps (-179.4 ps in run
 20) and added 181 buffers. Legalization then found no site within 60 um for
-37 cells and moved cells up to 92 um in its retry.
+37 cells and moved cells up to 92 um in its retry. The incremental global route that
+follows had not ended 55 minutes later, when this record was written, and
+run 21 has no global-route database or routed database. The cells without a site were
+repair buffers of the stage (place and load_slew cells); the fences were
+at 39% (sponge) to 61% (control) after the tree.

@@ -109,7 +109,10 @@ Open:
   has a fence beside tile r0c0 and M6, the only horizontal layer over the
   SRAMs, is left whole. Hold repair still adds about 5,500 buffers after the
   tree. The worst setup path after the tree runs from din_valid to a clock
-  gate's enable (-47.1 ps). Detailed routing, GDS, the whole `signoff run`
+  gate's enable (-47.1 ps). In run 21 the legalization after repair on
+  global-route parasitics found no site within 60 um for 37 repair buffers,
+  and the incremental global route after it had not ended 55 minutes later.
+  Detailed routing, GDS, the whole `signoff run`
   of the top, flat timing, skew across the levels, top pin alignment after
   routing and the top's scan and reset simulations on a routed netlist had
   not run when this was written.
