@@ -46,11 +46,11 @@ proc before_clock_tree {} {
     set master [[$inst getMaster] getName]
     if {$master eq "fakeram_256x128"} {
       set iterm [$inst findITerm clk]
-      lappend sram_clock_pins [list $iterm [$iterm getNet]]
+      lappend sram_clock_pins $iterm
       $iterm disconnect
     } elseif {$master eq "scu_tile"} {
       set iterm [$inst findITerm core_clk]
-      lappend tile_clock_pins [list $iterm [$iterm getNet]]
+      lappend tile_clock_pins $iterm
       $iterm disconnect
     }
   }
@@ -89,13 +89,22 @@ proc ungated_clock_net {net port_net} {
 set sram_clock_advance_ps 100.0
 set sram_clock_reach_um   30.0
 
-proc clock_arrival_ps {pin_name} {
-  set pin [sta::find_pin $pin_name]
+# core_clk's rising arrival at SS on a pin, or nothing where it has none
+proc core_clock_arrival_ps {pin} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals core_clk ss]} {
-    error "no core_clk arrival at SS on $pin_name"
+    return ""
   }
   return [sta::time_sta_ui [dict get $arrivals core_clk ss]]
+}
+
+# The same for a pin that must have one
+proc clock_arrival_ps {pin_name} {
+  set arrival [core_clock_arrival_ps [sta::find_pin $pin_name]]
+  if {$arrival eq ""} {
+    error "no core_clk arrival at SS on $pin_name"
+  }
+  return $arrival
 }
 
 proc hang_sram_clocks {} {
@@ -107,10 +116,7 @@ proc hang_sram_clocks {} {
 
   # Register tree nets early enough, with their drivers' places
   set taps {}
-  foreach entry $sram_clock_pins {
-    lassign $entry iterm port_net
-    break
-  }
+  set port_net [[$block findBTerm core_clk] getNet]
   foreach inst [$block getInsts] {
     if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
       continue
@@ -129,8 +135,7 @@ proc hang_sram_clocks {} {
   }
 
   set reach [ord::microns_to_dbu $sram_clock_reach_um]
-  foreach entry $sram_clock_pins {
-    lassign $entry iterm port_net
+  foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     # The latest tap within reach, or else the nearest one
     set best ""
@@ -275,8 +280,7 @@ proc build_tile_trunk {} {
 
   # Pins by row, west to east
   array set rows {}
-  foreach entry $tile_clock_pins {
-    lassign $entry iterm
+  foreach iterm $tile_clock_pins {
     lassign [$iterm getAvgXY] found x y
     lappend rows($y) [list $x $iterm]
   }
@@ -354,8 +358,7 @@ proc tile_clock_offset_ps {} {
   set sum 0.0
   set count 0
   foreach pin [get_pins u_tile_r*/core_clk] {
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk ss]
-    set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
+    set sum [expr {$sum + [clock_arrival_ps [get_full_name $pin]]}]
     incr count
   }
   set tiles [expr {$sum / $count + [tile_insertion_ps]}]
@@ -415,10 +418,9 @@ proc balance_clock_leaves {percentile step_ps rounding} {
     set sum 0.0
     set count 0
     foreach pin $pins {
-      set pin_object [sta::find_pin $pin]
-      set arrivals [::clock_arrival::at_vertex [lindex [$pin_object vertices] 0] rise]
-      if {![dict exists $arrivals core_clk ss]} continue
-      set sum [expr {$sum + [sta::time_sta_ui [dict get $arrivals core_clk ss]]}]
+      set arrival [core_clock_arrival_ps [sta::find_pin $pin]]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
       incr count
     }
     if {!$count} continue
@@ -493,8 +495,6 @@ proc after_clock_tree {} {
   build_tile_trunk
   legalize_cells
 
-  set_propagated_clock [all_clocks]
-  set ::clock_tree_built 1
   estimate_parasitics -placement
   set port_net [[$block findBTerm core_clk] getNet]
   lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
