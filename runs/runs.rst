@@ -49,6 +49,7 @@ files the run used.
    20    scu              tree        (14)         -36.9    -77.2       +9.2      n/a        n/a       n/r       n/r
    20    scu              glob. route (14)         -442.5   -29,766.7   -179.4    0          n/a       n/r       n/r
    21    scu              tree        b61a8f8      -47.1    -338.3      +8.5      n/a        n/a       63,835    70,964 (72.7%)
+   21    scu              glob. route b61a8f8 (15) -40.5    n/r         -28.8     0          n/a       n/r       n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -78,7 +79,10 @@ identical to run 6's, so run 6's sign-off stands for it. (11) stopped after
 the top from run 17 on, cells are all instances and area is the cell area
 with the tiles and SRAMs, over the core. (13) the scripts of 9194e56 with
 the routing shares that b61a8f8 commits. (14) run 19's placement with SRAM
-taps by arrival, a step that b61a8f8 replaces.
+taps by arrival, a step that b61a8f8 replaces. (15) figures from the log:
+setup after repair and hold before hold repair, on global-route parasitics;
+the incremental global route after the repair did not end, and the stage
+wrote no database (top_clock.rst).
 
 2 Records
 =========
@@ -86,6 +90,7 @@ taps by arrival, a step that b61a8f8 replaces.
 The record of each run is in the file named after its level and number,
 such as ``tile_4.rst``. The top's placement runs are described together in
 ``top.rst`` and its clock tree trials in ``top_clock.rst``. The layout
-pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (run 10) and
-``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS). The figures of
+pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
+placement of runs 19 to 21, with the challenge unit's fence in the west
+margin; drawn by ``make top-image``) and ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS). The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.
