@@ -13,7 +13,8 @@
 #  - the builder's tree for the top's flops and clock gates, with the tiles'
 #    and the SRAMs' clock pins taken off the net;
 #  - delay cells ahead of every early leaf of that tree, until the leaves
-#    meet the latest of them (see below);
+#    meet the latest of them, with the share that all leaves below a clock
+#    gate need put ahead of the gate (see below);
 #  - the SRAMs' clock pins hang, each through a buffer of its own, on a net
 #    of the ungated register tree that switches some 100 ps before the top's
 #    flops (see below);
@@ -408,7 +409,6 @@ proc clock_leaf_groups {} {
 set clock_balance_cells 0
 
 proc balance_clock_leaves {percentile step_ps rounding} {
-  global clock_delay_buffer
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set groups [clock_leaf_groups]
@@ -429,34 +429,117 @@ proc balance_clock_leaves {percentile step_ps rounding} {
   }
   set sorted [lsort -real $all]
   set target [lindex $sorted [expr {int(floor($percentile * ([llength $sorted] - 1)))}]]
-  set cells 0
-  set leaves 0
+  set counts [dict create]
   dict for {driver mean} $means {
     set steps [expr {($target - $mean) / $step_ps}]
-    set count [expr {$rounding eq "floor" ? int(floor($steps)) : int(round($steps))}]
+    dict set counts $driver [expr {$rounding eq "floor" ? int(floor($steps)) : int(round($steps))}]
+  }
+  set counts [hoist_gate_delays $counts]
+  set cells 0
+  set leaves 0
+  dict for {driver count} $counts {
     if {$count < 1} continue
     set inst [$block findInst $driver]
     if {$inst eq "NULL"} {
       error "clock leaf driver $driver not found"
     }
-    set master [[$inst getMaster] getName]
-    set input [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      error "clock leaf driver $driver ($master) has no clock input"
-    }
-    set net [$input getNet]
-    lassign [$inst getLocation] x y
-    $input disconnect
-    for {set index 0} {$index < $count} {incr index} {
-      set net [clock_buffer clock_balance_$::clock_balance_cells $clock_delay_buffer $x $y $net \
-                 [$inst getGroup]]
-      incr ::clock_balance_cells
-      incr cells
-    }
-    $input connect $net
+    incr cells [insert_balance_cells $inst $count]
     incr leaves
   }
   puts [format "Leaf balancing: target %.1f ps, %d delay cells ahead of %d of %d leaves" $target $cells $leaves [dict size $means]]
+}
+
+# count delay cells ahead of the clock input of inst, at its place and in its
+# group
+proc insert_balance_cells {inst count} {
+  global clock_delay_buffer
+  set master [[$inst getMaster] getName]
+  set input [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    error "clock cell [$inst getName] ($master) has no clock input"
+  }
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  $input disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set net [clock_buffer clock_balance_$::clock_balance_cells $clock_delay_buffer $x $y $net \
+               [$inst getGroup]]
+    incr ::clock_balance_cells
+  }
+  $input connect $net
+  return $count
+}
+
+# A clock gate's enable is timed against the gate's own clock, which comes a
+# whole subtree before its flops: the ingress data gate's copy 2 was clocked
+# 256 ps before the registers' mean and missed setup on its enable by 47 ps
+# (run 21). Where every leaf below a gate needs delay, the delay that they
+# share goes ahead of the gate instead, which clocks the gate later by as
+# much and leaves its flops where they were. A gate is taken only where its
+# subtree holds buffers, flops and the builder's dummy loads (buffers and
+# inverters whose output is open) alone, with no other gate or macro pin.
+proc gate_subtree_leaves {gate} {
+  set leaves {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set drives_flops 1
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        continue
+      } elseif {[regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        return ""
+      }
+    }
+    if {$drives_flops} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc hoist_gate_delays {counts} {
+  set block [ord::get_db_block]
+  set gates 0
+  set hoisted 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set leaves [gate_subtree_leaves $gate]
+    if {![llength $leaves] || [dict exists $counts [$gate getName]]} continue
+    set shared ""
+    foreach leaf $leaves {
+      if {![dict exists $counts $leaf]} {
+        set shared 0
+        break
+      }
+      set count [dict get $counts $leaf]
+      set shared [expr {$shared eq "" ? $count : min($shared, $count)}]
+    }
+    if {$shared < 1} continue
+    insert_balance_cells $gate $shared
+    foreach leaf $leaves {
+      dict set counts $leaf [expr {[dict get $counts $leaf] - $shared}]
+    }
+    incr gates
+    incr hoisted $shared
+  }
+  puts "Leaf balancing: $hoisted delay cells ahead of $gates clock gates, taken from their leaves"
+  return $counts
 }
 
 proc after_clock_tree {} {

@@ -38,10 +38,12 @@ proc fence {name type box paths} {
 # The Keccak round is wire-bound, so the sponge gets the band between the
 # keep-out and SRAM pair 0 to itself. It spans the band above the stream
 # strip, whose rows below it take the result registers and port buffers. The
-# strip is 16 rows taller than the SRAMs' offset, since the clock tree's
-# buffers for the result FIFO left 36 of its flops without a site there
-# with no extra rows, and 8 with 8 extra rows.
-set strip_top [expr {$sram_y + 4.32}]
+# strip is 48 rows taller than the SRAMs' offset. The clock tree's buffers
+# for the result FIFO left 36 of its flops without a site there with no
+# extra rows, and 8 with 8. With 16, the strip's cells filled 97% of it
+# after the clock tree (run 21), and global routing's repair buffers then
+# left 37 cells without a site within 60 um.
+set strip_top [expr {$sram_y + 12.96}]
 fence sponge EXCLUSIVE [list 40 $strip_top 100 $row_y(0)] {u_sponge}
 
 # ----------------------------------------------------------------------------
