@@ -50,6 +50,10 @@ files the run used.
    20    scu              glob. route (14)         -442.5   -29,766.7   -179.4    0          n/a       n/r       n/r
    21    scu              tree        b61a8f8      -47.1    -338.3      +8.5      n/a        n/a       63,835    70,964 (72.7%)
    21    scu              glob. route b61a8f8 (15) -40.5    n/r         -28.8     0          n/a       n/r       n/r
+   22    scu              tree        9b71921      +13.5    0.0         +8.1      n/a        n/a       60,046    70,635 (72.4%)
+   22    scu              glob. route 9b71921      -113.3   -9,758.2    -1.4      0          n/a       n/r       n/r
+   23    scu              tree        (16)         -63.9    -3,127.0    +8.8      n/a        n/a       n/r       n/r
+   23    scu              glob. route (16)         n/r      n/r         n/r       (17)       n/a       n/r       n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -82,7 +86,9 @@ the routing shares that b61a8f8 commits. (14) run 19's placement with SRAM
 taps by arrival, a step that b61a8f8 replaces. (15) figures from the log:
 setup after repair and hold before hold repair, on global-route parasitics;
 the incremental global route after the repair did not end, and the stage
-wrote no database (top_clock.rst).
+wrote no database (top_clock.rst). (16) the scripts of 9b71921 with a
+legalization rule that was not committed (top_clock.rst). (17) stopped
+after 33 of 100 extra iterations for overflow.
 
 2 Records
 =========

@@ -263,6 +263,69 @@ the same enable, and hold repair started from -28.8 ps (-179.4 ps in run
 20) and added 181 buffers. Legalization then found no site within 60 um for
 37 cells and moved cells up to 92 um in its retry. The incremental global route that
 follows had not ended 55 minutes later, when this record was written, and
-run 21 has no global-route database or routed database. The cells without a site were
-repair buffers of the stage (place and load_slew cells); the fences were
-at 39% (sponge) to 61% (control) after the tree.
+run 21 has no global-route database or routed database. Of the 37 cells
+without a site, 27 were result FIFO registers and 10 repair buffers
+(place and load_slew cells), all in the stream strip under the sponge's
+fence, whose cells filled 97% of it after the tree (read from run 21's
+clock tree database); the fences were at 39% (sponge) to 61% (control)
+after the tree.
+
+Run 22: a taller stream strip, gates ahead of their leaves' shared delay
+=======================================================================
+
+The flow from the floorplan (commit 9b71921). The stream strip under the
+sponge's fence is 32 rows taller (48 rows above the SRAMs' offset), and
+leaf balancing puts the delay that every leaf below a clock gate needs
+ahead of the gate, so that the gate's clock comes later against its enable.
+At placement the strip's cells filled 75% of it; global placement drew
+twice as much of the result FIFO into it (470 um2 against 226).
+
+After the tree: balancing put 73 delay cells ahead of 43 clock gates and
+335 ahead of leaves (2,046 in run 21); the tiles' flops came at 451.3 ps
+against the top's mean of 446.4 ps (two delay cells ahead of the builder's
+tree). Hold repair added 3,785 buffers (5,455 in run 21). On placement
+parasitics: setup +13.5 ps at SS, hold +8.1 ps at FF, 60,046 instances,
+72.4% of the core. Global routing removed its overflow in 11 extra
+iterations (4 min 49 s). On its parasitics repair_design added 83 buffers
+on 51 nets, setup repair took -26.9 ps to +10.5 ps, and hold repair took
+-42.3 ps to within its margin with 18 buffers. Legalization then placed
+every cell within 60 um, the incremental global route ended, and the stage
+(1,696 s) wrote its database, but the stage's closing report read -113.3 ps
+setup at SS and -1.4 ps hold at FF.
+
+The worst paths ran from the challenge unit's result through the
+sequencer to the result FIFO, through buffers that had left the regions
+they stood in. Repair buffers join no group, and a tree of buffers that
+spans several units joins none of them, so legalization keeps it out of
+every region. The control unit's region is closed in by the keep-out, the
+sponge's fence and the join's region, so a buffer there went 66 um to the
+stream strip; a buffer at the challenge unit's driver went 56 um to the
+north edge of that unit's region, and the driver's slew reached 269 ps.
+Run 23 tried a remedy for that.
+
+In a trial outside the build folder, run 22's global-route database went
+on to detailed routing on six threads, to learn the router's time on the
+top: its first pass took 55 minutes and left 32,106 violations, the second
+12,398 and the third 12,127. The flow's detailed routing now runs on six
+threads too (flow/top/top.mk), and the flow from the floorplan at commit
+9b71921 repeated run 22 to a global-route database whose DEF and route
+guides equal the trial's byte for byte (the binary databases differ).
+
+Run 23: repair buffers join the region they stand in (withdrawn)
+================================================================
+
+Run 22's scripts with one more legalization rule, from the floorplan: a
+buffer of a tree that spans several units, standing inside a region, joins
+that region. The rule was not committed. At placement 680 buffers joined
+regions (349 in run 22), and the legalization after repair moved cells up
+to 294.6 um (an input port's buffer that joined the control unit's region)
+and raised the wire length by 30% (run 22's first legalization stopped on
+cells without a site, and its log shows no such figure). After the tree:
+setup -63.9 ps at SS, from the sponge's header flag to its state, with the
+launching flop clocked 67 ps after the capturing one inside the sponge's
+fence; hold +8.8 ps at FF; 3,827 hold buffers; 142 delay cells ahead of 49
+clock gates. Global routing had not removed its overflow after 33 extra
+iterations, which had slowed from about 1.5 to 5 minutes each (run 22
+needed 11), and the run was stopped there. The flow stays with run 22's
+rules; the buffers that leave the control and challenge regions remain
+open.

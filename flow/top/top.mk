@@ -79,8 +79,12 @@ top-check-reports: $(TOP_OUT)/place.odb
 # Clock tree, routing and fill
 # ----------------------------------------------------------------------------
 # Routing runs on eight threads, since it starts when the tile is done.
-TOP_ROUTE_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=8 TILE_VIEWS=$(TILE_VIEWS)
-TOP_ROUTE_OPENROAD := openroad -exit -no_init -no_splash -threads 8
+# Detailed routing runs on six, which leaves room for other work during its
+# hours; its thread count is fixed, so that its result repeats.
+TOP_ROUTE_ENV       := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=8 TILE_VIEWS=$(TILE_VIEWS)
+TOP_ROUTE_OPENROAD  := openroad -exit -no_init -no_splash -threads 8
+TOP_DETAIL_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=6 TILE_VIEWS=$(TILE_VIEWS)
+TOP_DETAIL_OPENROAD := openroad -exit -no_init -no_splash -threads 6
 
 $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
 	$(call record_inputs,$< flow/common/cts.tcl flow/common/report.tcl flow/top/clock_tree.tcl flow/top/clock_gates.tcl \
@@ -99,7 +103,7 @@ $(TOP_OUT)/route.inputs: $(TOP_OUT)/global_route.odb FORCE
 	$(call record_inputs,$< flow/common/route.tcl $(TOP_COMMON))
 
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
-	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/route.tcl)
+	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_DETAIL_ENV) $(TOP_DETAIL_OPENROAD) flow/common/route.tcl)
 
 $(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb FORCE
 	$(call record_inputs,$< flow/common/eco.tcl flow/common/extract.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
