@@ -54,6 +54,7 @@ files the run used.
    22    scu              glob. route 9b71921      -113.3   -9,758.2    -1.4      0          n/a       n/r       n/r
    23    scu              tree        (16)         -63.9    -3,127.0    +8.8      n/a        n/a       n/r       n/r
    23    scu              glob. route (16)         n/r      n/r         n/r       (17)       n/a       n/r       n/r
+   24    scu              glob. route (18)         +10.5    0.0         -5.3      0          n/a       n/r       n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -88,7 +89,10 @@ setup after repair and hold before hold repair, on global-route parasitics;
 the incremental global route after the repair did not end, and the stage
 wrote no database (top_clock.rst). (16) the scripts of 9b71921 with a
 legalization rule that was not committed (top_clock.rst). (17) stopped
-after 33 of 100 extra iterations for overflow.
+after 33 of 100 extra iterations for overflow. (18) run 22's clock tree
+database through the global-route stage in a scratch session on four
+threads, with the legalization rule that the next commit applies from
+global routing on.
 
 2 Records
 =========

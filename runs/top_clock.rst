@@ -310,6 +310,14 @@ top: its first pass took 55 minutes and left 32,106 violations, the second
 threads too (flow/top/top.mk), and the flow from the floorplan at commit
 9b71921 repeated run 22 to a global-route database whose DEF and route
 guides equal the trial's byte for byte (the binary databases differ).
+Cells and pins on run 22's global-route database, in bins of 5 x 5.4 um
+(a scratch count, not in the flow): the densest bins lie in the challenge
+unit's region (up to 24.7 signal pins per um2, with cells on 75% to 90% of
+the bin), in the stream strip (cells on 96% to 105% of the bin; global
+placement drew more of the result FIFO into the taller strip), and in the
+channels between column 0's SRAMs and between columns 0 and 1 (cells on
+up to 101%). These are the places to look for the detailed router's
+leftover violations.
 
 Run 23: repair buffers join the region they stand in (withdrawn)
 ================================================================
@@ -326,6 +334,18 @@ launching flop clocked 67 ps after the capturing one inside the sponge's
 fence; hold +8.8 ps at FF; 3,827 hold buffers; 142 delay cells ahead of 49
 clock gates. Global routing had not removed its overflow after 33 extra
 iterations, which had slowed from about 1.5 to 5 minutes each (run 22
-needed 11), and the run was stopped there. The flow stays with run 22's
-rules; the buffers that leave the control and challenge regions remain
-open.
+needed 11), and the run was stopped there.
+
+Run 24: the same rule from global routing on (scratch, then the flow)
+=====================================================================
+
+In a scratch session on four threads, run 22's clock tree database went
+through the global-route stage with the rule of run 23 in its one
+legalization. The global route was the same as run 22's (11 extra
+iterations, 83 repair buffers, setup repair to +10.5 ps, 18 hold
+buffers); legalization then joined 306 buffers to regions (182 in run 22)
+and moved one cell clear of a box (61), and the stage ended at +10.5 ps
+setup at SS (-113.3 ps in run 22) and -5.3 ps hold at FF, which the hold
+repair on the routed database takes up. The rule now applies from global
+routing on (flow/top/hooks.tcl), and the flow's run 24 from the floorplan
+with it had not ended when this was written.

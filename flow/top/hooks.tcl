@@ -5,7 +5,9 @@
 # Buffers that repair and the port step add join no group. Buffers and
 # inverters that nets join into one tree are taken together, and a tree
 # whose other cells all lie in one region joins that region. Ports do not
-# count, so a port buffer joins the unit that it serves.
+# count, so a port buffer joins the unit that it serves. From global
+# routing on, a buffer of any other tree that stands inside a region joins
+# the region it stands in.
 proc tree_root {name} {
   upvar parent parent
   while {$parent($name) ne $name} {
@@ -71,6 +73,41 @@ proc join_buffers_to_regions {} {
     if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
       [$block findGroup [lindex $groups 0]] addInst [$block findInst $name]
       incr joined
+    }
+  }
+
+  # From global routing on, a buffer of a tree that spans several units,
+  # which repair placed inside a region, joins that region. Left out, it
+  # had to leave the region: the control unit's region is closed in by the
+  # keep-out, the sponge's fence and the join's region, so legalization took
+  # such buffers 66 um to the stream strip, and a buffer in the challenge
+  # unit's region went 56 um to its north edge; the challenge unit's result
+  # then reached the result FIFO 113 ps late (run 22). Applied at placement
+  # as well, the rule kept 331 more buffers in regions, and the tree and
+  # global routing came out worse (run 23).
+  if {![grt::have_routes]} {
+    return $joined
+  }
+  set boxes {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+  }
+  foreach name [array names parent] {
+    set inst [$block findInst $name]
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set bounds [$inst getBBox]
+    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
     }
   }
   return $joined

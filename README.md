@@ -11,9 +11,10 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7). The
-top's clock tree now balances its gated branches, and its global routing
-ends without overflow (run 21), but the top has no whole sign-off run yet
-(see Status).
+top meets setup and hold after its clock tree and routes globally without
+overflow (run 22), meets setup after global routing in a scratch run of that
+stage (run 24), is not yet through detailed routing, and has no whole
+sign-off run yet (see Status).
 
 ## Targets and results
 
@@ -24,8 +25,9 @@ latest measured figure, with the run that measured it.
 |---|---|---|---|
 | core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +0.18 ps | runs/tile_6.rst, 2603b0d |
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
-| core_clk, top, after the tree, SS | 1,000 ps | -47.1 ps (din_valid to a clock gate's enable), hold +8.5 ps at FF, placement parasitics | runs/top_clock.rst run 21, b61a8f8 |
-| core_clk skew across the levels | within 100 ps, routed | not measured routed; after the tree at SS the top's flops came 430 to 522 ps and the tiles' flops 451.6 ps on average (placement parasitics) | runs/top_clock.rst run 21 |
+| core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
+| core_clk, top, global route, SS | 1,000 ps | +10.5 ps, hold -5.3 ps at FF (scratch run of the stage; -113.3 ps in the flow's run 22 before its legalization rule) | runs/top_clock.rst runs 22 and 24 |
+| core_clk skew across the levels | within 100 ps, routed | not measured routed; after the tree at SS the tiles' flops came at 451.3 ps and the top's at 446.4 ps on average (placement parasitics) | runs/top_clock.rst run 22 |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
@@ -102,20 +104,25 @@ GDS with `SIGNOFF PASS`.
 Open:
 
 - The top's physical build. The clock tree (runs/top_clock.rst, runs 11 to
-  21) now takes the tiles and SRAMs off the tree builder's net, balances the
-  builder's leaves with delay cells, clocks the SRAMs about 100 ps ahead of
+  23) takes the tiles and SRAMs off the tree builder's net, balances the
+  builder's leaves with delay cells (the share that all leaves of a clock
+  gate need goes ahead of the gate), clocks the SRAMs about 100 ps ahead of
   their flops through buffers of their own, and gives the tiles a trunk of
-  their own. Global routing ends without overflow once the challenge unit
-  has a fence beside tile r0c0 and M6, the only horizontal layer over the
-  SRAMs, is left whole. Hold repair still adds about 5,500 buffers after the
-  tree. The worst setup path after the tree runs from din_valid to a clock
-  gate's enable (-47.1 ps). In run 21 the legalization after repair on
-  global-route parasitics found no site within 60 um for 37 repair buffers,
-  and the incremental global route after it had not ended 55 minutes later.
-  Detailed routing, GDS, the whole `signoff run`
-  of the top, flat timing, skew across the levels, top pin alignment after
-  routing and the top's scan and reset simulations on a routed netlist had
-  not run when this was written.
+  their own. Run 22 met setup (+13.5 ps) and hold (+8.1 ps) after the tree
+  with 3,785 hold buffers, and global routing ended without overflow. After
+  global routing's repair and legalization it read -113.3 ps at SS: repair
+  buffers on the challenge unit's result left the control and challenge
+  regions, which are closed in by the keep-out, the fences and the tiles.
+  A rule that lets such buffers stay spoiled the placement when applied
+  there too (run 23); applied from global routing on, it took the stage to
+  +10.5 ps setup and -5.3 ps hold in a scratch run (run 24), and the flow's
+  run with it had not ended when this was written. A detailed route of run 22 (six threads, as the flow now
+  routes) stood at 12,127 violations after three of its passes, with the
+  densest cells and pins in the challenge unit's region, the stream strip
+  and the channels between the first SRAMs. The top's GDS, the whole
+  `signoff run` of the top, flat timing, skew across the levels, top pin
+  alignment after routing and the top's scan and reset simulations on a
+  routed netlist had not run when this was written.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
