@@ -55,6 +55,8 @@ files the run used.
    23    scu              tree        (16)         -63.9    -3,127.0    +8.8      n/a        n/a       n/r       n/r
    23    scu              glob. route (16)         n/r      n/r         n/r       (17)       n/a       n/r       n/r
    24    scu              glob. route (18)         +10.5    0.0         -5.3      0          n/a       n/r       n/r
+   24    scu              tree        7efb627      +13.5    0.0         +8.1      n/a        n/a       60,046    70,635 (72.4%)
+   24    scu              glob. route 7efb627      +10.5    0.0         -5.3      0          n/a       n/r       n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -91,7 +93,7 @@ wrote no database (top_clock.rst). (16) the scripts of 9b71921 with a
 legalization rule that was not committed (top_clock.rst). (17) stopped
 after 33 of 100 extra iterations for overflow. (18) run 22's clock tree
 database through the global-route stage in a scratch session on four
-threads, with the legalization rule that the next commit applies from
+threads, with the legalization rule that commit 7efb627 applies from
 global routing on.
 
 2 Records
@@ -101,6 +103,7 @@ The record of each run is in the file named after its level and number,
 such as ``tile_4.rst``. The top's placement runs are described together in
 ``top.rst`` and its clock tree trials in ``top_clock.rst``. The layout
 pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
-placement of runs 19 to 21, with the challenge unit's fence in the west
-margin; drawn by ``make top-image``) and ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS). The figures of
+placement of runs 22 and 24, with the challenge unit's fence in the west
+margin and the taller stream strip under the sponge's fence; drawn by
+``make top-image``) and ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS). The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

@@ -347,5 +347,9 @@ buffers); legalization then joined 306 buffers to regions (182 in run 22)
 and moved one cell clear of a box (61), and the stage ended at +10.5 ps
 setup at SS (-113.3 ps in run 22) and -5.3 ps hold at FF, which the hold
 repair on the routed database takes up. The rule now applies from global
-routing on (flow/top/hooks.tcl), and the flow's run 24 from the floorplan
-with it had not ended when this was written.
+routing on (flow/top/hooks.tcl). The flow from the floorplan at commit
+7efb627 repeated run 22's tree exactly (73 delay cells ahead of 43 gates,
+3,785 hold buffers, +13.5 ps and +8.1 ps) and the scratch run's global-route
+stage (306 buffers joined, +10.5 ps setup at SS, -5.3 ps hold at FF; 1,319
+s). The trial detailed route of run 22 stood at 4,224 violations after
+seven passes when this was written.

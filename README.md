@@ -12,8 +12,8 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7). The
 top meets setup and hold after its clock tree and routes globally without
-overflow (run 22), meets setup after global routing in a scratch run of that
-stage (run 24), is not yet through detailed routing, and has no whole
+overflow, and meets setup after global routing (run 24), but is not yet
+through detailed routing, and has no whole
 sign-off run yet (see Status).
 
 ## Targets and results
@@ -26,7 +26,7 @@ latest measured figure, with the run that measured it.
 | core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +0.18 ps | runs/tile_6.rst, 2603b0d |
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
-| core_clk, top, global route, SS | 1,000 ps | +10.5 ps, hold -5.3 ps at FF (scratch run of the stage; -113.3 ps in the flow's run 22 before its legalization rule) | runs/top_clock.rst runs 22 and 24 |
+| core_clk, top, global route, SS | 1,000 ps | +10.5 ps, hold -5.3 ps at FF (-113.3 ps in run 22, before the legalization rule of 7efb627) | runs/top_clock.rst run 24, 7efb627 |
 | core_clk skew across the levels | within 100 ps, routed | not measured routed; after the tree at SS the tiles' flops came at 451.3 ps and the top's at 446.4 ps on average (placement parasitics) | runs/top_clock.rst run 22 |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
@@ -114,10 +114,10 @@ Open:
   buffers on the challenge unit's result left the control and challenge
   regions, which are closed in by the keep-out, the fences and the tiles.
   A rule that lets such buffers stay spoiled the placement when applied
-  there too (run 23); applied from global routing on, it took the stage to
-  +10.5 ps setup and -5.3 ps hold in a scratch run (run 24), and the flow's
-  run with it had not ended when this was written. A detailed route of run 22 (six threads, as the flow now
-  routes) stood at 12,127 violations after three of its passes, with the
+  there too (run 23); applied from global routing on, it takes the stage to
+  +10.5 ps setup and -5.3 ps hold (run 24, in a scratch run and then in the
+  flow from the floorplan). A detailed route of run 22 (six threads, as the flow now
+  routes) stood at 4,224 violations after seven of its passes, with the
   densest cells and pins in the challenge unit's region, the stream strip
   and the channels between the first SRAMs. The top's GDS, the whole
   `signoff run` of the top, flat timing, skew across the levels, top pin
