@@ -116,10 +116,11 @@ Open:
   A rule that lets such buffers stay spoiled the placement when applied
   there too (run 23); applied from global routing on, it takes the stage to
   +10.5 ps setup and -5.3 ps hold (run 24, in a scratch run and then in the
-  flow from the floorplan). A detailed route of run 22 (six threads, as the flow now
-  routes) stood at 4,224 violations after seven of its passes, with the
-  densest cells and pins in the challenge unit's region, the stream strip
-  and the channels between the first SRAMs. The top's GDS, the whole
+  flow from the floorplan). A trial detailed route of run 22 (six threads,
+  as the flow now routes) had not ended when this was written; it stood at
+  4,224 violations after seven of its passes, an interim count that decides
+  nothing yet. The densest cells and pins lie in the challenge unit's
+  region, the stream strip and the channels between the first SRAMs. The top's GDS, the whole
   `signoff run` of the top, flat timing, skew across the levels, top pin
   alignment after routing and the top's scan and reset simulations on a
   routed netlist had not run when this was written.
