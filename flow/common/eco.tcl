@@ -84,9 +84,14 @@ puts "Nets rerouted: $changed"
 # new nets are guided through any overflow and the detailed router settles it.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
+# The passes may be capped as in route.tcl (ROUTE_PASSES)
+set route_passes 64
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set route_passes $::env(ROUTE_PASSES)
+}
 detailed_route \
   -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $route_passes \
   -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.rpt
 

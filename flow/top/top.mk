@@ -79,12 +79,18 @@ top-check-reports: $(TOP_OUT)/place.odb
 # Clock tree, routing and fill
 # ----------------------------------------------------------------------------
 # Routing runs on eight threads, since it starts when the tile is done.
-# Detailed routing runs on six, which leaves room for other work during its
-# hours; its thread count is fixed, so that its result repeats.
+# Detailed routing runs on twelve, since it is the longest stage and little
+# else can run beside it. Its thread count is fixed, so that its result repeats.
+# Its passes are capped: on six threads the first eight passes took 4.8 hours
+# and still left 3,475 violations, falling by about a tenth a pass. The cap
+# ends the stage in bounded time; the remaining violations stand in its report.
+# The ECO's routing of the hold buffers gets fewer passes for the same reason.
+TOP_ROUTE_PASSES    := 8
+TOP_ECO_PASSES      := 4
 TOP_ROUTE_ENV       := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=8 TILE_VIEWS=$(TILE_VIEWS)
 TOP_ROUTE_OPENROAD  := openroad -exit -no_init -no_splash -threads 8
-TOP_DETAIL_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=6 TILE_VIEWS=$(TILE_VIEWS)
-TOP_DETAIL_OPENROAD := openroad -exit -no_init -no_splash -threads 6
+TOP_DETAIL_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=12 TILE_VIEWS=$(TILE_VIEWS)
+TOP_DETAIL_OPENROAD := openroad -exit -no_init -no_splash -threads 12
 
 $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
 	$(call record_inputs,$< flow/common/cts.tcl flow/common/report.tcl flow/top/clock_tree.tcl flow/top/clock_gates.tcl \
@@ -103,14 +109,14 @@ $(TOP_OUT)/route.inputs: $(TOP_OUT)/global_route.odb FORCE
 	$(call record_inputs,$< flow/common/route.tcl $(TOP_COMMON))
 
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
-	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_DETAIL_ENV) $(TOP_DETAIL_OPENROAD) flow/common/route.tcl)
+	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_DETAIL_ENV) ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(TOP_DETAIL_OPENROAD) flow/common/route.tcl)
 
 $(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb FORCE
 	$(call record_inputs,$< flow/common/eco.tcl flow/common/extract.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
 
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.inputs
 	$(call run_logged,$(TOP_OUT)/logs/extract_route.log,env $(TOP_ROUTE_ENV) CHECKPOINT=route $(TOP_ROUTE_OPENROAD) flow/common/extract.tcl)
-	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/eco.tcl)
+	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_ROUTE_ENV) ROUTE_PASSES=$(TOP_ECO_PASSES) $(TOP_ROUTE_OPENROAD) flow/common/eco.tcl)
 
 $(TOP_OUT)/final.inputs: $(TOP_OUT)/eco.odb FORCE
 	$(call record_inputs,$< flow/common/final.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
