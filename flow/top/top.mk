@@ -12,9 +12,15 @@ TILE_VIEWS ?= $(BUILD)/scu_tile/views
 TOP_MACROS := $(TILE_VIEWS)/scu_tile.lef $(TILE_VIEWS)/scu_tile_ss.lib $(TILE_VIEWS)/scu_tile_ff.lib
 
 TOP_OUT      ?= $(BUILD)/scu
+
+# Environment and command of a top stage on $(1) threads. Each stage's
+# thread count is fixed, so that its result repeats.
+top_env      = LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=$(1) TILE_VIEWS=$(TILE_VIEWS)
+top_openroad = openroad -exit -no_init -no_splash -threads $(1)
+
 TOP_THREADS  := 4
-TOP_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=$(TOP_THREADS) TILE_VIEWS=$(TILE_VIEWS)
-TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+TOP_ENV      := $(call top_env,$(TOP_THREADS))
+TOP_OPENROAD := $(call top_openroad,$(TOP_THREADS))
 TOP_COMMON   := flow/common/kit.tcl flow/common/load.tcl flow/top/design.tcl flow/top/settings.tcl \
                 flow/top/hooks.tcl $(TOP_MACROS)
 TOP_SDC      := flow/top/scu_func.sdc flow/top/scu_shift.sdc
@@ -87,10 +93,10 @@ top-check-reports: $(TOP_OUT)/place.odb
 # The ECO's routing of the hold buffers gets fewer passes for the same reason.
 TOP_ROUTE_PASSES    := 8
 TOP_ECO_PASSES      := 4
-TOP_ROUTE_ENV       := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=8 TILE_VIEWS=$(TILE_VIEWS)
-TOP_ROUTE_OPENROAD  := openroad -exit -no_init -no_splash -threads 8
-TOP_DETAIL_ENV      := LEVEL_DIR=flow/top BUILD_DIR=$(TOP_OUT) THREADS=12 TILE_VIEWS=$(TILE_VIEWS)
-TOP_DETAIL_OPENROAD := openroad -exit -no_init -no_splash -threads 12
+TOP_ROUTE_ENV       := $(call top_env,8)
+TOP_ROUTE_OPENROAD  := $(call top_openroad,8)
+TOP_DETAIL_ENV      := $(call top_env,12)
+TOP_DETAIL_OPENROAD := $(call top_openroad,12)
 
 $(TOP_OUT)/cts.inputs: $(TOP_OUT)/place.odb FORCE
 	$(call record_inputs,$< flow/common/cts.tcl flow/common/report.tcl flow/top/clock_tree.tcl flow/top/clock_gates.tcl \
@@ -174,3 +180,27 @@ $(TOP_OUT)/place.png: $(TOP_OUT)/place.odb flow/top/image.tcl flow/top/image.py
 top-early: $(TOP_OUT)/place.odb
 	$(SIGNOFF) run signoff/scu.toml --early $(TOP_OUT)/place.odb
 
+
+# ----------------------------------------------------------------------------
+# Where the detailed router's violations lie
+# ----------------------------------------------------------------------------
+# Markers of a violation report (by default the route stage's last) by type,
+# floorplan part, RTL instance and 10 um bin. The route stage writes one
+# report a pass (route_drc.rpt-N), which this reads while the stage runs.
+TOP_DRC_REPORT ?= $(TOP_OUT)/reports/route_drc.rpt
+
+.PHONY: top-drc-map top-drc-map-bad
+top-drc-map: $(TOP_OUT)/global_route.odb
+	env DB=$< REPORT=$(TOP_DRC_REPORT) $(call top_openroad,1) flow/top/drc_map.tcl
+
+# It must stop on a report with a marker line it cannot read, and on one
+# without markers
+top-drc-map-bad: $(TOP_OUT)/global_route.odb
+	$(call check_rejects,violation map on an unreadable marker,\
+	  env DB=$< REPORT=tests/cases/drc_map_unparsed.rpt $(call top_openroad,1) flow/top/drc_map.tcl,\
+	  $(BUILD)/checks/bad/drc_map_unparsed.log,\
+	  'unparsed marker line')
+	$(call check_rejects,violation map on an empty report,\
+	  env DB=$< REPORT=/dev/null $(call top_openroad,1) flow/top/drc_map.tcl,\
+	  $(BUILD)/checks/bad/drc_map_empty.log,\
+	  'no marker in /dev/null')
