@@ -3,6 +3,10 @@
 include = "signoff/scu.limits.toml"
 design = "designs/scu.json"
 
+# The top is read flat with its eight tiles (about 60,000 cells of its own
+# and 8 x 27,000 in the tiles), so every tool gets three times its time.
+patience = 3
+
 [vars]
 tile_views = "build/scu_tile/views"
 

@@ -23,6 +23,16 @@ if {![hold_repair_on]} {
   exit
 }
 
+# A level's make file may leave out the repair on the routed database
+# (ECO_HOLD_REPAIR=0), where it would spoil more than it mends; the hold
+# misses then stand in the report above.
+if {[info exists ::env(ECO_HOLD_REPAIR)] && !$::env(ECO_HOLD_REPAIR)} {
+  puts [format "Hold repair on the routed database is left out (worst hold at FF %.1f ps): the routed database is kept" \
+    [scene_slack_ps ff min]]
+  write_checkpoint eco
+  exit
+}
+
 # Routed databases with no hold miss at the fast corner pass through
 # unchanged, since each rerouting round moves other wires.
 if {[scene_slack_ps ff min] >= 0.0} {

@@ -90,9 +90,16 @@ top-check-reports: $(TOP_OUT)/place.odb
 # Its passes are capped: on six threads the first eight passes took 4.8 hours
 # and still left 3,475 violations, falling by about a tenth a pass. The cap
 # ends the stage in bounded time; the remaining violations stand in its report.
-# The ECO's routing of the hold buffers gets fewer passes for the same reason.
+# The hold repair on the routed top is left out (ECO_HOLD_REPAIR=0). On run
+# 25 it added about 2,000 buffers at FF, its legalization moved 2,152 cells
+# and unrouted 5,441 nets, and the router's first pass stood at 5,753
+# violations a third of the way through (2,487 before) when it stopped on a
+# scan enable pin without an access point (DRT-1231). Should it come back,
+# its routing gets one pass (TOP_ECO_PASSES), which routes the nets that it
+# changed, since a pass over the whole top takes 15 to 30 minutes.
 TOP_ROUTE_PASSES    := 8
-TOP_ECO_PASSES      := 4
+TOP_ECO_PASSES      := 1
+TOP_ECO_HOLD_REPAIR := 0
 TOP_ROUTE_ENV       := $(call top_env,8)
 TOP_ROUTE_OPENROAD  := $(call top_openroad,8)
 TOP_DETAIL_ENV      := $(call top_env,12)
@@ -122,7 +129,7 @@ $(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb FORCE
 
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.inputs
 	$(call run_logged,$(TOP_OUT)/logs/extract_route.log,env $(TOP_ROUTE_ENV) CHECKPOINT=route $(TOP_ROUTE_OPENROAD) flow/common/extract.tcl)
-	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_ROUTE_ENV) ROUTE_PASSES=$(TOP_ECO_PASSES) $(TOP_ROUTE_OPENROAD) flow/common/eco.tcl)
+	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_ROUTE_ENV) ROUTE_PASSES=$(TOP_ECO_PASSES) ECO_HOLD_REPAIR=$(TOP_ECO_HOLD_REPAIR) $(TOP_ROUTE_OPENROAD) flow/common/eco.tcl)
 
 $(TOP_OUT)/final.inputs: $(TOP_OUT)/eco.odb FORCE
 	$(call record_inputs,$< flow/common/final.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
