@@ -23,6 +23,32 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# Verilog keeps one name space for a module's cells and nets, so a net that
+# carries the name of a cell (the top's clock tree steps name the output net
+# of each buffer they add after the buffer) gets a suffix of its own. With
+# shared names the parasitics file also loses the net's coupling.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new  ${name}_net
+  set tries 0
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    set new ${name}_net[incr tries]
+  }
+  if {![$net rename $new]} {
+    error "net $name could not be renamed to $new"
+  }
+  incr renamed
+}
+puts "Nets renamed apart from cells of the same name: $renamed"
+
 write_checkpoint final
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v

@@ -91,10 +91,11 @@ top-check-reports: $(TOP_OUT)/place.odb
 # and still left 3,475 violations, falling by about a tenth a pass. The cap
 # ends the stage in bounded time; the remaining violations stand in its report.
 # The hold repair on the routed top is left out (ECO_HOLD_REPAIR=0). On run
-# 25 it added about 2,000 buffers at FF, its legalization moved 2,152 cells
-# and unrouted 5,441 nets, and the router's first pass stood at 5,753
-# violations a third of the way through (2,487 before) when it stopped on a
-# scan enable pin without an access point (DRT-1231). Should it come back,
+# 25 its log reported one hold buffer and 0.3% more cell area, its
+# legalization moved 2,152 cells and 5,441 nets lost their wires, and the
+# router's first pass stood at 5,753 violations a third of the way through
+# (2,487 before) when it stopped on a scan enable pin without an access
+# point (DRT-1231). Should it come back,
 # its routing gets one pass (TOP_ECO_PASSES), which routes the nets that it
 # changed, since a pass over the whole top takes 15 to 30 minutes.
 TOP_ROUTE_PASSES    := 8
