@@ -57,6 +57,8 @@ files the run used.
    24    scu              glob. route (18)         +10.5    0.0         -5.3      0          n/a       n/r       n/r
    24    scu              tree        7efb627      +13.5    0.0         +8.1      n/a        n/a       60,046    70,635 (72.4%)
    24    scu              glob. route 7efb627      +10.5    0.0         -5.3      0          n/a       n/r       n/r
+   25    scu              det. route  4a4bb34 (19) -71.4    -7,324.4    -62.0     0          2,487     61,462    70,749 (72.5%)
+   25    scu              sign-off    1031d1c      -67.3    -5,664.7    -25.8     0          2,487     61,462    70,749 (72.5%)
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -94,7 +96,12 @@ legalization rule that was not committed (top_clock.rst). (17) stopped
 after 33 of 100 extra iterations for overflow. (18) run 22's clock tree
 database through the global-route stage in a scratch session on four
 threads, with the legalization rule that commit 7efb627 applies from
-global routing on.
+global routing on. (19) run 24's global-route database
+through detailed routing on twelve threads, capped at eight passes; the
+figures are from the ECO stage's report on the route's extracted
+parasitics, in which 433 clock nets named like cells lost their coupling
+capacitors (top_25.rst). The sign-off row is from ``signoff run``, with
+the router's count in the DRC column.
 
 2 Records
 =========
@@ -105,5 +112,8 @@ such as ``tile_4.rst``. The top's placement runs are described together in
 pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
 placement of runs 22 and 24, with the challenge unit's fence in the west
 margin and the taller stream strip under the sponge's fence; drawn by
-``make top-image``) and ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS). The figures of
+``make top-image``), ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS)
+and ``scu_route.png`` (run 25, wires from the GDS, ``make top-picture-route``).
+Run 25, the top from global routing to GDS and its first whole sign-off
+run, is recorded in ``top_25.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

@@ -52,3 +52,29 @@ reason = "The feeders start one cycle apart from column 0 eastwards, so a later 
 module = "scu_sequencer"
 text   = ["if (loop_count != 8'hFF)"]
 reason = "The challenge loop takes a fixed 38 cycles from the join to tile r1c3, so its counter never saturates at 255."
+
+# ----------------------------------------------------------------------------
+# Crossings between fabric_clk and core_clk (scu_cdc)
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.start_toggle_reg", "u_sequencer.core_busy_reg", "core_alive_reg"]
+reason = "the start toggle enters core_clk through u_cdc.u_start; the busy level and the core's alive level enter fabric_clk through u_cdc.u_busy and u_cdc.u_alive, two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_cdc.u_fabric_rst_core.stage1_reg", "u_cdc.u_fabric_rst_fabric.stage1_reg"]
+reason = "the raw fabric reset reaches only its two reset synchronizers, one in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_cdc.u_core_rst_core.stage1_reg", "u_cdc.u_core_rst_fabric.stage1_reg"]
+reason = "the raw core reset reaches only its two reset synchronizers, one in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.seed[*][*]_reg", "u_ahb.num_vars[*]_reg"]
+to     = ["u_sequencer.seeds[*]_reg", "u_sequencer.num_vars[*]_reg", "u_sequencer.split[*]_reg"]
+reason = "held configuration: the slave answers a write to the seeds or to num_vars with an error while the core is busy, and the sequencer loads them only on core_start, which follows from the start toggle's synchronizer u_cdc.u_start"

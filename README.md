@@ -9,12 +9,14 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 ![Routed tile, wires M2 to M6](runs/scu_tile_route.png)
 
+![Routed top, run 25, from its GDS](runs/scu_route.png)
+
 The design is **not signed off**. The tile is routed and signed off
-(`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7). The
-top meets setup and hold after its clock tree and routes globally without
-overflow, and meets setup after global routing (run 24), but is not yet
-through detailed routing, and has no whole
-sign-off run yet (see Status).
+(`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7).
+The top has a GDS (run 25) that is not clean: its detailed routing was
+capped at eight passes and left 2,487 violations, nearly all at two spots,
+and it misses setup by 67.3 ps and hold by 25.8 ps. Its first whole
+`signoff run` and the own checks on it are listed in Status.
 
 ## Targets and results
 
@@ -27,7 +29,10 @@ latest measured figure, with the run that measured it.
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
 | core_clk, top, global route, SS | 1,000 ps | +10.5 ps, hold -5.3 ps at FF (-113.3 ps in run 22, before the legalization rule of 7efb627) | runs/top_clock.rst run 24, 7efb627 |
-| core_clk skew across the levels | within 100 ps, routed | not measured routed; after the tree at SS the tiles' flops came at 451.3 ps and the top's at 446.4 ps on average (placement parasitics) | runs/top_clock.rst run 22 |
+| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -67.3 ps (346 endpoints), in sign-off and in flat timing | runs/top_25.rst, 1031d1c |
+| Hold, top, routed, FF | >= 0 | -25.8 ps (224 endpoints); the hold repair on the routed top is left out | runs/top_25.rst, 1031d1c |
+| core_clk skew across the levels | within 100 ps, routed | 199.0 ps at SS, 140.6 ps at FF (make check-skew); neighbour hops up to 35.4 ps at SS against 30 ps | runs/top_25.rst |
+| Top DRC | no class beyond a stock block's | 2,487 router violations left after eight passes; LVS 122 shorts | runs/top_25.rst |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
@@ -40,7 +45,7 @@ latest measured figure, with the run that measured it.
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
 | Tile IR drop | 0.8% (the tile's share of 3%) | 0.16% | runs/tile_6.rst |
 | Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_6.rst |
-| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; top not routed | make check-floorplan |
+| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, make check-pins-top on run 25 |
 
 ## Using the repository
 
@@ -69,7 +74,8 @@ hours and runs outside CI. `make handoff` collects GDS, LEF, Liberty,
 netlists, SPEF and constraints of both levels in `build/handoff`.
 
 Other targets: `make tile-gds`, `make tile-views`, `make top-place`,
-`make top-cts`, `make unit`, `make check-floorplan`, `make xsim-tile`,
+`make top-cts`, `make top-drc-map` (where the detailed router's violations
+lie), `make unit`, `make check-floorplan`, `make xsim-tile`,
 `make scan-tile`.
 
 ## RTL freeze
@@ -104,34 +110,49 @@ GDS with `SIGNOFF PASS`.
 Open:
 
 - The top's physical build. The clock tree (runs/top_clock.rst, runs 11 to
-  23) takes the tiles and SRAMs off the tree builder's net, balances the
-  builder's leaves with delay cells (the share that all leaves of a clock
-  gate need goes ahead of the gate), clocks the SRAMs about 100 ps ahead of
-  their flops through buffers of their own, and gives the tiles a trunk of
-  their own. Run 22 met setup (+13.5 ps) and hold (+8.1 ps) after the tree
-  with 3,785 hold buffers, and global routing ended without overflow. After
-  global routing's repair and legalization it read -113.3 ps at SS: repair
-  buffers on the challenge unit's result left the control and challenge
-  regions, which are closed in by the keep-out, the fences and the tiles.
-  A rule that lets such buffers stay spoiled the placement when applied
-  there too (run 23); applied from global routing on, it takes the stage to
-  +10.5 ps setup and -5.3 ps hold (run 24, in a scratch run and then in the
-  flow from the floorplan). A trial detailed route of run 22 (six threads,
-  as the flow now routes) had not ended when this was written; it stood at
-  4,224 violations after seven of its passes, an interim count that decides
-  nothing yet. The densest cells and pins lie in the challenge unit's
-  region, the stream strip and the channels between the first SRAMs. The top's GDS, the whole
-  `signoff run` of the top, flat timing, skew across the levels, top pin
-  alignment after routing and the top's scan and reset simulations on a
-  routed netlist had not run when this was written.
+  24) takes the tiles and SRAMs off the tree builder's net, balances the
+  builder's leaves with delay cells, clocks the SRAMs about 100 ps ahead of
+  their flops and gives the tiles a trunk of their own; run 24 met setup
+  after global routing (+10.5 ps) with hold at -5.3 ps. Run 25
+  (runs/top_25.rst) took run 24 to GDS. Detailed routing, capped at eight
+  passes on twelve threads (3 h 38 min), left 2,487 violations: 1,844 at
+  the corner where the keep-out, the control unit's region and the sponge's
+  fence meet, where the sponge's cells fill 63% to 73% of the west 40 um of
+  its fence and the east 20 um stay nearly empty, and 483 at the lower west
+  corner of column 0's first SRAM. Setup after routing is -67.3 ps at SS,
+  inside the sponge, and hold -25.8 ps at FF. The hold repair on the routed
+  top spoiled more than it mended (it moved 2,152 cells and stopped on a
+  pin without access), so the flow keeps the routed database for now.
+- The first whole `signoff run` of scu (run 25's layout) failed; its misses
+  are in signoff/pending: slack, scan enable slew (2,768 pins at SS), the
+  clock's port skew and slew, 122 LVS shorts, routing rules, the tiles'
+  scan inputs in the two equivalence checks, and 4 registers whose proof
+  was undecided. The tiles' scan inputs are rows whose reason starts with
+  'tool:': the command's [[inserted]] entry takes only the top's own
+  ports, so it cannot name a tile's scan input that stitching rewires to
+  the top's chains; the scan shift simulation of the routed top stands in
+  for them. Its crossings check failed for want of [[crossing]]
+  entries, which signoff/scu.toml now gives (`--only crossings` passes on
+  the same layout). Its drc (200 of 999 windows) finds 272 markers in 8
+  rules beyond a stock block's, all at the router's two crowded spots, and
+  runs/signoff.csv has no row for scu yet. The run ended SIGNOFF FAIL with
+  19 checks passed.
+- Own checks on run 25: pin alignment (1,548 pairs at zero offset), tile
+  utilization, SLVT share and channel widths pass; flat timing fails
+  (setup -67.3 ps at SS, hold -25.8 ps at FF, and -4,709.8 ps in shift mode
+  from scan_en to the tiles' clock gates, through the slow scan enable
+  tree); core_clk skew across the levels fails (199.0 ps at SS against 100
+  ps, and three neighbour hops of row 0 at 30.2 to 35.4 ps against 30). The
+  four-state reset simulation passes on the top's routed netlist with the
+  tile's synthesized one, and the scan shift simulation passes through
+  all nine chains of the routed top (with the tile's placed netlist).
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
   specification sets as its ceiling, but within sign-off's size bar.
-- The own checks and simulations ran on placed and synthesized netlists and
-  failed on their bad inputs; on routed netlists only the tile's scan and
-  reset simulations ran (both pass on run 6). `make signoff` has not yet run
-  from a clean checkout.
+- The own checks and simulations failed on their bad inputs on placed and
+  synthesized netlists. `make signoff` has not yet run from a clean
+  checkout.
 - Any change to a stage script or to a level's settings rebuilds that level
   from its first stage that reads the file, and the settings are read by
   every stage from the floorplan on, so a settings change costs a rebuild
