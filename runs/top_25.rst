@@ -153,8 +153,8 @@ Each miss has a row in signoff/pending.
 5 Own checks
 ============
 
-Run by make on run 25's final netlists and parasitics (the tile's from its
-run 6 build):
+Run by make on run 25's final netlists and parasitics and the tile's of its
+run 6 build (rebuilt identically as run 7):
 
 * check-pins-top: passed, 1,548 pin pairs across 10 channels at zero
   offset, 1,540 of them on one net.
@@ -164,8 +164,8 @@ run 6 build):
 * check-flat-timing: failed. Setup -67.3 ps at SS and hold -25.8 ps at FF
   in func mode, as in sign-off; in shift mode setup -4,709.8 ps from
   scan_en to u_tile_r1c0's read clock gate, through the slow scan enable
-  tree. Every tile-to-tile hop met setup (+149.2 ps or more on the chain
-  hops).
+  tree. All 80 tile-to-tile hop checks passed (setup +140.3 ps or more,
+  hold +100.8 ps or more).
 * check-skew: failed. core_clk skew across the levels 199.0 ps at SS,
   160.9 ps at TT and 140.6 ps at FF against 100 ps; the neighbour hops
   cmd_r0_c0_c1, sum_r0_c2_c1 and cmd_r0_c1_c2 read 30.2, 33.1 and 35.4 ps
