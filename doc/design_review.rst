@@ -104,8 +104,9 @@ target.
        for a sponge of at least 1,500 um2 of cells, shared with the AHB-Lite
        logic.
      - serious
-     - Fenced sponge region at x 40 to 100 um over the band height, SRAM pairs
-       shifted east, AHB-Lite logic above the keep-out.
+     - Fenced sponge region east of the keep-out (x 40 to 100 um until run
+       25, x 46 to 100 um above a taller stream strip since run 26), SRAM
+       pairs shifted east, AHB-Lite logic above the keep-out.
      - Top placement runs 5 to 10 (runs/top.rst): the sponge fills 35.0% of
        its fence and the worst placed path at SS is -17.0 ps in run 10.
    * - 10

@@ -256,12 +256,13 @@ The tiles stand in two rows of four above a south band that holds the
 SRAMs, the sponge and the feeders, with channels of 8 um (10 um at most)
 and a west margin of 12 um. A 40 x 40 um keep-out at the south-west corner
 is reserved for the chip's process monitor and thermal sensor, with no
-cells, pins or routing. The sponge has its own fenced region beside the
-keep-out, x 40 to 100 um over the full band height, below the chain ends of
-column 0. Each column's two SRAMs stand upright and face their feeder
+cells, pins or routing. The sponge has its own fenced region east of the
+keep-out, x 46 to 100 um, from the stream strip (y 23.76 um) up to the tile
+row, below the chain ends of column 0. Each column's two SRAMs stand upright and face their feeder
 between them, and the pairs are shifted east of their columns to make room
 for the sponge. The AHB-Lite slave, the crossings and the sequencer sit
-above the keep-out at the west edge, the join above them, and the challenge
+above the keep-out at the west edge, the join above them, both in regions 46
+um wide, and the challenge
 unit in the west margin beside tile r0c0, 56 um up from the band, so that
 its nets never cross a tile, whose area has no horizontal track.
 

@@ -26,7 +26,17 @@ global_route -congestion_iterations 100 -verbose \
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+# The scan enable is held by case analysis in functional mode, so repair
+# passes it by. A level that sets repair_scan_enable frees it for the
+# electrical repair here too, as at placement, so that its tree is repaired
+# on routed wire lengths.
+if {[info exists repair_scan_enable] && $repair_scan_enable} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design
+  set_case_analysis 0 [get_ports $scan_enable_port]
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin_ps
 if {[hold_repair_on]} {
   repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations

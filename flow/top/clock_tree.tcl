@@ -253,13 +253,19 @@ proc join_clock_buffers_to_regions {} {
 }
 
 # A placed clock buffer driven by input_net, in the given group if any;
-# returns its output net
+# returns its output net. The net is named apart from the buffer
+# (NAME_net), since Verilog keeps one name space for a module's cells and
+# nets, and a parasitics file loses the coupling of a net that shares a
+# cell's name.
 proc clock_buffer {name cell x y input_net {group NULL}} {
   global vt_list
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster [kit_cell $cell [lindex $vt_list 0]]]
+  if {[$block findNet ${name}_net] ne "NULL"} {
+    error "clock buffer $name: net ${name}_net exists"
+  }
   set inst   [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -408,7 +414,28 @@ proc clock_leaf_groups {} {
 
 set clock_balance_cells 0
 
+# Setup slack, in ps, of the paths that the flops behind a leaf launch; a
+# delay cell ahead of the leaf takes its delay from each of them
+proc leaf_launch_slack_ps {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set flop [string range $pin 0 end-[string length /CLK]]
+    foreach output {QN Q} {
+      set output_pin [sta::find_pin $flop/$output]
+      if {$output_pin eq "" || $output_pin eq "NULL"} {
+        continue
+      }
+      set slack [get_property $output_pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 proc balance_clock_leaves {percentile step_ps rounding} {
+  global setup_margin_ps
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set groups [clock_leaf_groups]
@@ -429,11 +456,27 @@ proc balance_clock_leaves {percentile step_ps rounding} {
   }
   set sorted [lsort -real $all]
   set target [lindex $sorted [expr {int(floor($percentile * ([llength $sorted] - 1)))}]]
+  # A leaf gets no more cells than the setup slack of the paths that its
+  # flops launch leaves room for. Balanced to the target alone, the leaf of
+  # the sponge's absorb_valid register took three cells, which clocked it
+  # 37 ps after the state registers that it feeds through 1,600 paths:
+  # setup -91.3 ps at SS after the tree (run 26's first tree).
   set counts [dict create]
+  set held 0
   dict for {driver mean} $means {
     set steps [expr {($target - $mean) / $step_ps}]
-    dict set counts $driver [expr {$rounding eq "floor" ? int(floor($steps)) : int(round($steps))}]
+    set count [expr {$rounding eq "floor" ? int(floor($steps)) : int(round($steps))}]
+    set slack [leaf_launch_slack_ps [dict get $groups $driver]]
+    if {$count >= 1 && $slack < 1e20} {
+      set room [expr {int(floor(($slack - $setup_margin_ps) / $step_ps))}]
+      if {$room < $count} {
+        set count [expr {max(0, $room)}]
+        incr held
+      }
+    }
+    dict set counts $driver $count
   }
+  puts "Leaf balancing: $held leaves given fewer cells for the setup slack of the paths they launch"
   set counts [hoist_gate_delays $counts]
   set cells 0
   set leaves 0

@@ -113,10 +113,50 @@ proc join_buffers_to_regions {} {
   return $joined
 }
 
+# Centre of the other pins on a cell's signal nets, in database units, or
+# the cell's own centre where it has none
+proc connection_centre {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set bounds [[$other getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$bounds xMin] + [$bounds xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$bounds yMin] + [$bounds yMax]) / 2}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    set bounds [$inst getBBox]
+    return [list [expr {([$bounds xMin] + [$bounds xMax]) / 2}] [expr {([$bounds yMin] + [$bounds yMax]) / 2}]]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 # Global placement leaves some cells on macros, in the keep-out or inside a
 # region of another unit, where the legalizer searches long for a site. The
 # legalizer keeps every other cell out of a region, whatever its type. Each
-# such cell is first moved just clear of the box, on its nearest free side.
+# such cell is first moved just clear of the box, on the free side nearest
+# to the other pins of its nets. Moved to the side nearest to itself, a
+# scan enable buffer that repair had put on tile r0c0 went to the west
+# margin, 80 um from its loads, and its input's slew at SS was 0.99 ns
+# against 0.32 (run 25).
 proc evict_misplaced_cells {} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -152,12 +192,17 @@ proc evict_misplaced_cells {} {
       if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 || $owner eq [$inst getGroup]} {
         continue
       }
-      set sides [list \
-        [list [expr {$x - $x0}] [expr {$x0 - $width - $gap}] [$bounds yMin]] \
-        [list [expr {$x1 - $x}] [expr {$x1 + $gap}] [$bounds yMin]] \
-        [list [expr {$y - $y0}] [$bounds xMin] [expr {$y0 - $height - $gap}]] \
-        [list [expr {$y1 - $y}] [$bounds xMin] [expr {$y1 + $gap}]]]
-      foreach side [lsort -integer -index 0 $sides] {
+      lassign [connection_centre $inst] target_x target_y
+      set sides {}
+      foreach {new_x new_y} [list \
+          [expr {$x0 - $width - $gap}] [$bounds yMin] \
+          [expr {$x1 + $gap}] [$bounds yMin] \
+          [$bounds xMin] [expr {$y0 - $height - $gap}] \
+          [$bounds xMin] [expr {$y1 + $gap}]] {
+        set distance [expr {abs($new_x + $width / 2 - $target_x) + abs($new_y + $height / 2 - $target_y)}]
+        lappend sides [list $distance $new_x $new_y]
+      }
+      foreach side [lsort -real -index 0 $sides] {
         lassign $side distance new_x new_y
         set centre_x [expr {$new_x + $width / 2}]
         set centre_y [expr {$new_y + $height / 2}]
@@ -186,6 +231,39 @@ proc evict_misplaced_cells {} {
   return $moved
 }
 
+# Cells of a group that stand outside its region, such as buffers that join
+# a region from where repair put them, move just inside its box. With any
+# such cell left outside, even by a fraction of a site, the legalizer gives
+# up placing the group's cells near where global placement put them and
+# stacks them against the region's edges: the sponge's cells then filled
+# 95% of some 10 um bins and 5% of others, for 27% more wire length (a
+# scratch placement with the fence at x 46 um, with 88 such cells in the
+# four groups; brought inside, legalization added 3%).
+proc bring_cells_into_regions {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+          continue
+        }
+        set bounds [$inst getBBox]
+        set width  [expr {[$bounds xMax] - [$bounds xMin]}]
+        set height [expr {[$bounds yMax] - [$bounds yMin]}]
+        set x [expr {min(max([$bounds xMin], [$box xMin]), [$box xMax] - $width)}]
+        set y [expr {min(max([$bounds yMin], [$box yMin]), [$box yMax] - $height)}]
+        if {$x != [$bounds xMin] || $y != [$bounds yMin]} {
+          $inst setLocation $x $y
+          incr moved
+        }
+      }
+    }
+  }
+  return $moved
+}
+
 # Legalization after every repair step. A cell moved clear of a box can still
 # be some way from a free site, so the legalizer may move cells up to 60 um in
 # each direction.
@@ -193,6 +271,7 @@ proc legalize_cells {} {
   global max_displacement_um
   puts "Buffers joined to their regions: [join_buffers_to_regions]"
   puts "Cells moved clear of macros, keep-out and fences: [evict_misplaced_cells]"
+  puts "Cells moved into their own regions: [bring_cells_into_regions]"
   if {[catch {detailed_placement -max_displacement $max_displacement_um} message]} {
     puts "Legalization within $max_displacement_um um failed ($message); retried within 200 um"
     detailed_placement -max_displacement {200 100}

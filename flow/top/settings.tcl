@@ -13,6 +13,11 @@ set scan_column_um     10.0
 set tap_distance_um    25
 set macro_halo_um      2.0
 set scan_enable_port   scan_en
+# Placement buffers the scan enable's 8,309 pins, and after that its case
+# analysis hid it from repair: routed, its tree of 120 buffers had nets of
+# up to 90 pins over 209 um, and its pins' slew reached 1.10 ns at SS
+# against 0.32 ns (run 25). Global routing's repair takes it too.
+set repair_scan_enable 1
 
 # Clock, head ports and tail ports of each domain's chains. Each core_clk
 # segment runs ahead of its tile's two chains, which end on scan_out.
@@ -49,7 +54,14 @@ set strap_m9 {1.600 1.600 21.6 4.000}
 # ----------------------------------------------------------------------------
 set min_routing_layer    M2
 set max_routing_layer    M7
-set place_density        0.70
+# Global placement packs cells up to the density towards their nets. At
+# 0.70 the sponge's cells filled 63% to 73% of the west 40 um of its fence
+# and left its east 20 um nearly empty, and the control unit beside it was
+# as dense (run 24). In scratch placements with the regions as they are
+# now, 0.62 met setup after placement (+3.8 ps at SS) with the sponge at
+# about 61% of its 10 um bins over 44 of its 54 um, where 0.55 missed by
+# 40.4 ps and 0.70 left the sponge at 69%.
+set place_density        0.62
 set max_displacement_um  {60 60}
 
 # ----------------------------------------------------------------------------
