@@ -59,6 +59,10 @@ files the run used.
    24    scu              glob. route 7efb627      +10.5    0.0         -5.3      0          n/a       n/r       n/r
    25    scu              det. route  4a4bb34 (19) -71.4    -7,324.4    -62.0     0          2,487     61,462    70,749 (72.5%)
    25    scu              sign-off    1031d1c      -67.3    -5,664.7    -25.8     0          2,487     61,462    70,749 (72.5%)
+   26    scu              placement   fb9adae      +9.4     0.0         n/a       n/a        n/a       54,086    69,996 (71.8%)
+   26a   scu              tree        (20)         -91.3    -50,681.1   +6.4      n/a        n/a       n/r       n/r
+   26    scu              tree        fb9adae      -13.0    -13.0       +9.9      n/a        n/a       60,261    70,650 (72.4%)
+   26    scu              glob. route fb9adae      +11.8    0.0         +7.8      0          n/a       n/r       n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -101,7 +105,9 @@ through detailed routing on twelve threads, capped at eight passes; the
 figures are from the ECO stage's report on the route's extracted
 parasitics, in which 433 clock nets named like cells lost their coupling
 capacitors (top_25.rst). The sign-off row is from ``signoff run``, with
-the router's count in the DRC column.
+the router's count in the DRC column. (20) run 26's placement through the
+tree stage with the scripts of fb9adae but without the setup slack rule of
+leaf balancing (top_26.rst).
 
 2 Records
 =========
@@ -115,5 +121,6 @@ margin and the taller stream strip under the sponge's fence; drawn by
 ``make top-image``), ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS)
 and ``scu_route.png`` (run 25, wires from the GDS, ``make top-picture-route``).
 Run 25, the top from global routing to GDS and its first whole sign-off
-run, is recorded in ``top_25.rst``. The figures of
+run, is recorded in ``top_25.rst``; run 26, the top from a changed
+floorplan to global routing, in ``top_26.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

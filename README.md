@@ -28,7 +28,7 @@ latest measured figure, with the run that measured it.
 | core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +0.18 ps | runs/tile_6.rst, 2603b0d |
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
-| core_clk, top, global route, SS | 1,000 ps | +10.5 ps, hold -5.3 ps at FF (-113.3 ps in run 22, before the legalization rule of 7efb627) | runs/top_clock.rst run 24, 7efb627 |
+| core_clk, top, global route, SS | 1,000 ps | +11.8 ps, hold +7.8 ps at FF (run 24: +10.5 ps, hold -5.3 ps) | runs/top_26.rst run 26, fb9adae |
 | core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -67.3 ps (346 endpoints), in sign-off and in flat timing | runs/top_25.rst, 1031d1c |
 | Hold, top, routed, FF | >= 0 | -25.8 ps (224 endpoints); the hold repair on the routed top is left out | runs/top_25.rst, 1031d1c |
 | core_clk skew across the levels | within 100 ps, routed | 199.0 ps at SS, 140.6 ps at FF (make check-skew); neighbour hops up to 35.4 ps at SS against 30 ps | runs/top_25.rst |
@@ -123,6 +123,15 @@ Open:
   inside the sponge, and hold -25.8 ps at FF. The hold repair on the routed
   top spoiled more than it mended (it moved 2,152 cells and stopped on a
   pin without access), so the flow keeps the routed database for now.
+  Run 26 (runs/top_26.rst) rebuilt the top from a changed floorplan: the
+  sponge's fence 6 um further east above a taller strip, wider control and
+  join regions, an empty pocket at the keep-out's corner, placement at a
+  density of 0.62, each group's cells brought into its region before
+  legalization, and leaf balancing held to the launching paths' setup
+  slack. After global routing it meets setup (+11.8 ps) and hold (+7.8 ps
+  at FF) with no overflow, and the sponge, the control unit and the strip
+  are 6 to 18 points less dense than in run 24. Its detailed routing and
+  sign-off are not yet recorded.
 - The first whole `signoff run` of scu (run 25's layout) failed; its misses
   are in signoff/pending: slack, scan enable slew (2,768 pins at SS), the
   clock's port skew and slew, 122 LVS shorts, routing rules, the tiles'
