@@ -95,9 +95,10 @@ top-check-reports: $(TOP_OUT)/place.odb
 # legalization moved 2,152 cells and 5,441 nets lost their wires, and the
 # router's first pass stood at 5,753 violations a third of the way through
 # (2,487 before) when it stopped on a scan enable pin without an access
-# point (DRT-1231). Should it come back,
-# its routing gets one pass (TOP_ECO_PASSES), which routes the nets that it
-# changed, since a pass over the whole top takes 15 to 30 minutes.
+# point (DRT-1231). Should it come back, its routing gets one pass
+# (TOP_ECO_PASSES), which routes the nets that it changed, since a pass over
+# the whole top takes 15 to 30 minutes; with the repair off, the setting has
+# no effect.
 TOP_ROUTE_PASSES    := 8
 TOP_ECO_PASSES      := 1
 TOP_ECO_HOLD_REPAIR := 0
