@@ -70,9 +70,21 @@ proc hold_repair_on {} {
 }
 
 proc apply_route_adjustments {} {
-  global route_adjustments
+  global route_adjustments route_region_adjustments
   foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
+  }
+  # A level may leave more of some layers free in boxes of its own (um).
+  # The global router subtracts a region's share from what the layer's
+  # obstructions leave, and where they leave nothing the count wraps round
+  # (GRT-0114, and more resources than the layer has): a box must stay off
+  # the keep-outs and macros.
+  if {[info exists route_region_adjustments]} {
+    foreach {box layers adjustment} $route_region_adjustments {
+      foreach layer $layers {
+        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+      }
+    }
   }
 }
 

@@ -84,3 +84,23 @@ set hold_margin_ps             10
 # With the tile's shares the global router had not removed its overflow
 # after 35 extra iterations (run 18); with these it did in 20.
 set route_adjustments {M2 0.15 M3 0.10 M4 0.05 M5 0.05 M6 0.0 M7 0.05}
+# Above the pocket, the control unit's lowest rows and the sponge's west
+# rows carry the wires that go down to the strip and east to the band: the
+# detailed router left 1,235 of its 1,557 violations in the 10 um bin at
+# (40, 40) um, most of them on M2 to M4 in the rows from y 40 to 46 um,
+# although the global router found no overflow there (run 26). Leaving
+# more of M2 to M4 free in these rows, and of M3 beside the pocket, sends
+# the passing wires up to M5 and M7 (M7 carried 1.4% of its tracks). On
+# run 26's tree, the global router then put 35% less wire on M3 in the
+# control unit's corner and 45% less on M3 in the sponge's west rows, and
+# moved it up to M5 and M7, without overflow (top_27.rst). The pocket
+# itself has no cells, and keeps its share.
+set route_region_adjustments {
+  {38 40.7 60 52} M2 0.45
+  {38 40.7 60 52} M3 0.6
+  {38 40.7 60 52} M4 0.4
+  {38 40.7 60 52} M5 0.2
+  {46 24   60 40.7} M2 0.3
+  {46 24   60 40.7} M3 0.5
+  {46 24   60 40.7} M4 0.3
+}
