@@ -63,6 +63,9 @@ files the run used.
    26a   scu              tree        (20)         -91.3    -50,681.1   +6.4      n/a        n/a       n/r       n/r
    26    scu              tree        fb9adae      -13.0    -13.0       +9.9      n/a        n/a       60,261    70,650 (72.4%)
    26    scu              glob. route fb9adae      +11.8    0.0         +7.8      0          n/a       n/r       n/r
+   26    scu              det. route  fb9adae (21) -5.0     -11.3       -10.1     0          1,557     60,990    70,727 (72.5%)
+   26    scu              sign-off    ba219e9 (22) -5.0     -11.3       -10.0     0          1,557     60,990    70,727 (72.5%)
+   27    scu              glob. route 80ce803 (23) -24.1    -142.6      +6.2      0          n/a       n/r       n/r
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -107,7 +110,12 @@ parasitics, in which 433 clock nets named like cells lost their coupling
 capacitors (top_25.rst). The sign-off row is from ``signoff run``, with
 the router's count in the DRC column. (20) run 26's placement through the
 tree stage with the scripts of fb9adae but without the setup slack rule of
-leaf balancing (top_26.rst).
+leaf balancing (top_26.rst). (21) twelve threads, capped at eight passes;
+figures from the ECO stage's report on the route's extracted parasitics.
+(22) ``signoff run`` on the final stage's database of run 26 with the
+configuration of that commit, the router's count in the DRC column. (23)
+run 26's clock tree database through global routing with the region
+shares of that commit (top_27.rst).
 
 2 Records
 =========
@@ -119,8 +127,10 @@ pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
 placement of runs 22 and 24, with the challenge unit's fence in the west
 margin and the taller stream strip under the sponge's fence; drawn by
 ``make top-image``), ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS)
-and ``scu_route.png`` (run 25, wires from the GDS, ``make top-picture-route``).
+and ``scu_route.png`` (run 26, wires from the GDS, ``make top-picture-route``).
 Run 25, the top from global routing to GDS and its first whole sign-off
 run, is recorded in ``top_25.rst``; run 26, the top from a changed
-floorplan to global routing, in ``top_26.rst``. The figures of
+floorplan to GDS and its sign-off run, in ``top_26.rst``; run 27, its
+routing with the control unit's lowest rows kept clearer, in
+``top_27.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

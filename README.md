@@ -9,7 +9,7 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 ![Routed tile, wires M2 to M6](runs/scu_tile_route.png)
 
-![Routed top, run 25, from its GDS](runs/scu_route.png)
+![Routed top, run 26, from its GDS](runs/scu_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7).
@@ -29,10 +29,10 @@ latest measured figure, with the run that measured it.
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
 | core_clk, top, global route, SS | 1,000 ps | +11.8 ps, hold +7.8 ps at FF (run 24: +10.5 ps, hold -5.3 ps) | runs/top_26.rst run 26, fb9adae |
-| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -67.3 ps (346 endpoints), in sign-off and in flat timing | runs/top_25.rst, 1031d1c |
-| Hold, top, routed, FF | >= 0 | -25.8 ps (224 endpoints); the hold repair on the routed top is left out | runs/top_25.rst, 1031d1c |
-| core_clk skew across the levels | within 100 ps, routed | 199.0 ps at SS, 140.6 ps at FF (make check-skew); neighbour hops up to 35.4 ps at SS against 30 ps | runs/top_25.rst |
-| Top DRC | no class beyond a stock block's | 2,487 router violations left after eight passes; LVS 122 shorts | runs/top_25.rst |
+| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -5.0 ps (4 endpoints), in sign-off and in flat timing (run 25: -67.3 ps) | runs/top_26.rst, fb9adae |
+| Hold, top, routed, FF | >= 0 | -10.0 ps (74 endpoints); the hold repair on the routed top is left out | runs/top_26.rst, fb9adae |
+| core_clk skew across the levels | within 100 ps, routed | 175.9 ps at SS, 104.5 ps at FF (make check-skew); neighbour hops up to 38.0 ps at SS against 30 ps | runs/top_26.rst |
+| Top DRC | no class beyond a stock block's | 1,557 router violations left after eight passes, 118 sign-off drc markers in 8 rules; LVS 55 shorts | runs/top_26.rst |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
@@ -45,7 +45,7 @@ latest measured figure, with the run that measured it.
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
 | Tile IR drop | 0.8% (the tile's share of 3%) | 0.16% | runs/tile_6.rst |
 | Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_6.rst |
-| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, make check-pins-top on run 25 |
+| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, make check-pins-top on run 26 |
 
 ## Using the repository
 
@@ -128,33 +128,38 @@ Open:
   join regions, an empty pocket at the keep-out's corner, placement at a
   density of 0.62, each group's cells brought into its region before
   legalization, and leaf balancing held to the launching paths' setup
-  slack. After global routing it meets setup (+11.8 ps) and hold (+7.8 ps
-  at FF) with no overflow, and the sponge, the control unit and the strip
-  are 6 to 18 points less dense than in run 24. Its detailed routing and
-  sign-off are not yet recorded.
-- The first whole `signoff run` of scu (run 25's layout) failed; its misses
-  are in signoff/pending: slack, scan enable slew (2,768 pins at SS), the
-  clock's port skew and slew, 122 LVS shorts, routing rules, the tiles'
-  scan inputs in the two equivalence checks, and 4 registers whose proof
-  was undecided. The tiles' scan inputs are rows whose reason starts with
-  'tool:': the command's [[inserted]] entry takes only the top's own
-  ports, so it cannot name a tile's scan input that stitching rewires to
-  the top's chains; the scan shift simulation of the routed top stands in
-  for them. Its crossings check failed for want of [[crossing]]
-  entries, which signoff/scu.toml now gives (`--only crossings` passes on
-  the same layout). Its drc (200 of 999 windows) finds 272 markers in 8
-  rules beyond a stock block's, all at the router's two crowded spots, and
-  runs/signoff.csv has no row for scu yet. The run ended SIGNOFF FAIL with
-  19 checks passed.
-- Own checks on run 25: pin alignment (1,548 pairs at zero offset), tile
+  slack. After global routing it met setup (+11.8 ps) and hold (+7.8 ps
+  at FF) with no overflow. Detailed routing (eight passes, 4 h 26 min on
+  twelve threads) left 1,557 violations (run 25: 2,487), 1,493 of them in
+  the control unit's lowest rows above the keep-out's corner, where the
+  push_data multiplexer stands and the control unit's wires to the strip
+  and the band pass; the SRAM corner is clean. After routing, setup is
+  -5.0 ps at SS and hold -10.0 ps at FF (74 endpoints, the join's sums into
+  held_sums).
+- The whole `signoff run` of scu on run 26's layout ended SIGNOFF OPEN
+  (20 checks passed); each miss has its row in signoff/pending: slack as
+  above, slew on 367 pins at SS, the result registers' clock (port skew
+  91.9 ps at SS against 50) and clock slew on 6 pins, 55 LVS shorts, the
+  router's violations, 118 drc markers in 8 rules beyond a stock block's
+  (all at the crowded corner), 4 registers whose proof was undecided, the
+  tiles' scan inputs in the two equivalence checks, control mutants, and
+  no recorded row for scu in runs/signoff.csv. The tiles' scan inputs are
+  rows whose reason starts with 'tool:': the command's [[inserted]] entry
+  takes only the top's own ports (tried again on run 26's layout: refused
+  the same way), so it cannot name a tile's scan input that stitching
+  rewires to the top's chains; the scan shift simulation of the routed top
+  stands in for them.
+- Own checks on run 26: pin alignment (1,548 pairs at zero offset), tile
   utilization, SLVT share and channel widths pass; flat timing fails
-  (setup -67.3 ps at SS, hold -25.8 ps at FF, and -4,709.8 ps in shift mode
-  from scan_en to the tiles' clock gates, through the slow scan enable
-  tree); core_clk skew across the levels fails (199.0 ps at SS against 100
-  ps, and three neighbour hops of row 0 at 30.2 to 35.4 ps against 30). The
-  four-state reset simulation passes on the top's routed netlist with the
-  tile's synthesized one, and the scan shift simulation passes through
-  all nine chains of the routed top (with the tile's placed netlist).
+  (setup -5.0 ps at SS, hold -10.0 ps at FF, and -4,199.3 ps in shift mode
+  from scan_en to a tile's clock gate test enable); core_clk skew across
+  the levels fails (175.9 ps at SS against 100 ps, and four neighbour hops
+  of 30.4 to 38.0 ps against 30). The four-state reset simulation and the
+  scan shift simulation through all nine chains pass on both levels'
+  final netlists.
+- Run 27 takes run 26's clock tree database through global routing with
+  more of M2 to M5 left free over the control unit's lowest rows and the
+  sponge's west rows (flow/top/settings.tcl); it is not recorded yet.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
