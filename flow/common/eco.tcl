@@ -17,28 +17,68 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 report_corner_summary eco_before
 
-if {![hold_repair_on]} {
-  puts "Hold repair is off for this level: the routed database is kept"
+# The passes may be capped as in route.tcl (ROUTE_PASSES)
+set route_passes 64
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set route_passes $::env(ROUTE_PASSES)
+}
+
+# Violations that the route stage's last pass left, from its report; a
+# missing report stops the stage
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "eco: the route stage's report $report is missing"
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+set route_left [route_violations $report_dir/route_drc.rpt]
+puts "Violations left by the route stage: $route_left"
+
+# Where no hold repair runs, the routed database is kept, unless the route
+# stage's capped passes left violations: the router then goes on from the
+# routed database, which keeps its wires and works where the violations
+# are.
+proc keep_or_finish_routing {reason} {
+  global route_left route_passes report_dir
+  if {!$route_left} {
+    puts "$reason: the routed database is kept"
+  } else {
+    puts "$reason: the router goes on for at most $route_passes passes"
+    detailed_route \
+      -output_drc $report_dir/eco_drc.rpt \
+      -drc_report_iter_step 1 \
+      -droute_end_iter $route_passes \
+      -verbose 1
+    check_antennas -report_file $report_dir/eco_antennas.rpt
+  }
   write_checkpoint eco
   exit
+}
+
+if {![hold_repair_on]} {
+  keep_or_finish_routing "Hold repair is off for this level"
 }
 
 # A level's make file may leave out the repair on the routed database
 # (ECO_HOLD_REPAIR=0), where it would spoil more than it mends; the hold
 # misses then stand in the report above.
 if {[info exists ::env(ECO_HOLD_REPAIR)] && !$::env(ECO_HOLD_REPAIR)} {
-  puts [format "Hold repair on the routed database is left out (worst hold at FF %.1f ps): the routed database is kept" \
+  keep_or_finish_routing [format "Hold repair on the routed database is left out (worst hold at FF %.1f ps)" \
     [scene_slack_ps ff min]]
-  write_checkpoint eco
-  exit
 }
 
 # Routed databases with no hold miss at the fast corner pass through
 # unchanged, since each rerouting round moves other wires.
 if {[scene_slack_ps ff min] >= 0.0} {
-  puts [format "No hold miss at FF (worst %.1f ps): the routed database is kept" [scene_slack_ps ff min]]
-  write_checkpoint eco
-  exit
+  keep_or_finish_routing [format "No hold miss at FF (worst %.1f ps)" [scene_slack_ps ff min]]
 }
 
 # ----------------------------------------------------------------------------
@@ -94,11 +134,6 @@ puts "Nets rerouted: $changed"
 # new nets are guided through any overflow and the detailed router settles it.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The passes may be capped as in route.tcl (ROUTE_PASSES)
-set route_passes 64
-if {[info exists ::env(ROUTE_PASSES)]} {
-  set route_passes $::env(ROUTE_PASSES)
-}
 detailed_route \
   -output_drc $report_dir/eco_drc.rpt \
   -droute_end_iter $route_passes \

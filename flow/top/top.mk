@@ -85,22 +85,23 @@ top-check-reports: $(TOP_OUT)/place.odb
 # Clock tree, routing and fill
 # ----------------------------------------------------------------------------
 # Routing runs on eight threads, since it starts when the tile is done.
-# Detailed routing runs on twelve, since it is the longest stage and little
-# else can run beside it. Its thread count is fixed, so that its result repeats.
-# Its passes are capped: on six threads the first eight passes took 4.8 hours
-# and still left 3,475 violations, falling by about a tenth a pass. The cap
-# ends the stage in bounded time; the remaining violations stand in its report.
+# Detailed routing and the ECO stage, which may go on routing, run on
+# twelve, since they are the longest stages and little else can run beside
+# them. Their thread counts are fixed, so that their results repeat. The
+# route stage's passes are capped: on six threads the first eight passes
+# took 4.8 hours and still left 3,475 violations, falling by about a tenth
+# a pass. The cap ends the stage in bounded time. Where the last pass leaves violations, the
+# ECO stage sends the router on from the routed database for at most
+# TOP_ECO_PASSES more passes; with few violations left, a pass takes minutes
+# (run 27: 105, 78, 40 and 35 after passes 4 to 7, 2 to 8 minutes each).
 # The hold repair on the routed top is left out (ECO_HOLD_REPAIR=0). On run
 # 25 its log reported one hold buffer and 0.3% more cell area, its
 # legalization moved 2,152 cells and 5,441 nets lost their wires, and the
 # router's first pass stood at 5,753 violations a third of the way through
 # (2,487 before) when it stopped on a scan enable pin without an access
-# point (DRT-1231). Should it come back, its routing gets one pass
-# (TOP_ECO_PASSES), which routes the nets that it changed, since a pass over
-# the whole top takes 15 to 30 minutes; with the repair off, the setting has
-# no effect.
+# point (DRT-1231).
 TOP_ROUTE_PASSES    := 8
-TOP_ECO_PASSES      := 1
+TOP_ECO_PASSES      := 24
 TOP_ECO_HOLD_REPAIR := 0
 TOP_ROUTE_ENV       := $(call top_env,8)
 TOP_ROUTE_OPENROAD  := $(call top_openroad,8)
@@ -131,7 +132,7 @@ $(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb FORCE
 
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.inputs
 	$(call run_logged,$(TOP_OUT)/logs/extract_route.log,env $(TOP_ROUTE_ENV) CHECKPOINT=route $(TOP_ROUTE_OPENROAD) flow/common/extract.tcl)
-	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_ROUTE_ENV) ROUTE_PASSES=$(TOP_ECO_PASSES) ECO_HOLD_REPAIR=$(TOP_ECO_HOLD_REPAIR) $(TOP_ROUTE_OPENROAD) flow/common/eco.tcl)
+	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_DETAIL_ENV) ROUTE_PASSES=$(TOP_ECO_PASSES) ECO_HOLD_REPAIR=$(TOP_ECO_HOLD_REPAIR) $(TOP_DETAIL_OPENROAD) flow/common/eco.tcl)
 
 $(TOP_OUT)/final.inputs: $(TOP_OUT)/eco.odb FORCE
 	$(call record_inputs,$< flow/common/final.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
