@@ -66,6 +66,8 @@ files the run used.
    26    scu              det. route  fb9adae (21) -5.0     -11.3       -10.1     0          1,557     60,990    70,727 (72.5%)
    26    scu              sign-off    ba219e9 (22) -5.0     -11.3       -10.0     0          1,557     60,990    70,727 (72.5%)
    27    scu              glob. route 80ce803 (23) -24.1    -142.6      +6.2      0          n/a       n/r       n/r
+   27    scu              det. route  80ce803 (24) -55.8    -1,114.4    -14.2     0          31        61,493    70,767 (72.5%)
+   27    scu              sign-off    (25)         -55.8    -1,114.4    -11.4     0          31        61,493    70,767 (72.5%)
    ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -115,7 +117,11 @@ figures from the ECO stage's report on the route's extracted parasitics.
 (22) ``signoff run`` on the final stage's database of run 26 with the
 configuration of that commit, the router's count in the DRC column. (23)
 run 26's clock tree database through global routing with the region
-shares of that commit (top_27.rst).
+shares of that commit (top_27.rst). (24) twelve threads, capped at eight
+passes; figures from the ECO stage's report on the route's extracted
+parasitics. (25) ``signoff run --only slack,electrical,clocks,routing,lvs``
+on the final stage's result of the route stage's database, made in a
+scratch session (top_27.rst, section 6).
 
 2 Records
 =========
@@ -127,7 +133,7 @@ pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
 placement of runs 22 and 24, with the challenge unit's fence in the west
 margin and the taller stream strip under the sponge's fence; drawn by
 ``make top-image``), ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS)
-and ``scu_route.png`` (run 26, wires from the GDS, ``make top-picture-route``).
+and ``scu_route.png`` (run 27, wires from the GDS of section 6 of its record).
 Run 25, the top from global routing to GDS and its first whole sign-off
 run, is recorded in ``top_25.rst``; run 26, the top from a changed
 floorplan to GDS and its sign-off run, in ``top_26.rst``; run 27, its

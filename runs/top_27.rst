@@ -93,5 +93,114 @@ again. Eight threads, 1,337 s.
   um columns from x 40 to 46 um: 23, 15 and 23 guides on M3 (run 26: 37,
   26, 42), 24, 14 and 20 on M5 (37, 25, 37).
 
-Detailed routing of this database is running; its result is not part of
-this record yet.
+4 Detailed routing
+==================
+
+The route stage (scripts of 80ce803, twelve threads, passes 0 to 8) took
+7,839 s (run 26: 15,985 s). Violations after each pass, from the stage's
+log:
+
+.. table:: Violations per pass
+
+   ====  ========  ========
+   Pass  Run 27    Run 26
+   ====  ========  ========
+   0     21,625    23,014
+   1     4,115     6,275
+   2     3,942     5,662
+   3     534       2,343
+   4     105       2,063
+   5     78        1,887
+   6     40        1,821
+   7     35        1,718
+   8     31        1,557
+   ====  ========  ========
+
+The passes took 33, 34, 22, 14, 4, 2, 8, 5 and 4 minutes (elapsed). CI
+runs and a scratch session shared the machine during passes 0 to 3.
+
+``make top-drc-map`` on the report after pass 1 (4,115 markers): no 10 um
+bin held more than 270 (x 60 to 70 um, y 50 to 60 um, the sponge just
+beyond the box of the region shares); the bin at (40, 40) um, which held
+1,878 after run 26's pass 1, is not among the ten densest. On the last
+report (31 markers): 19 in the bin at (40, 40) um and 9 in the one above
+it, in the control unit's region (28), on M2 to M4, 16 of them naming the
+sequencer's nets; 2 in the sponge and 1 in the open core.
+
+5 ECO stage: further routing passes
+===================================
+
+The ECO stage of commit 16412de sends the router on from the routed
+database when the route stage's last report has violations and no hold
+repair runs (the top leaves it out). It read 31 violations in
+route_drc.rpt.
+
+On the route stage's extracted parasitics (eco_before_corners.rpt): setup
+-55.8 ps at SS (TNS -1,114.4 ps), hold -14.2 ps at FF and -1.2 ps at SS
+(run 26: -5.0, -10.1 and +2.3 ps). The worst setup paths run from the
+join's out_valid register through the sequencer's select logic and its
+buffer tree (fanouts of 53, 21 and 39) to the push_data multiplexer's
+AO21x1 cells, each of which drives a 28 fF wire down to a BUFx2 at the
+strip (158.7 ps, slew 364 ps), and on to the result FIFO's entries (206.2
+ps). Global routing's estimate of the same path was -12.9 ps.
+
+The ECO stage's first pass walks the whole die, as the route stage's
+first passes do: it took 24 minutes and ended with 614 violations, and the
+second ended with 614 too (on twelve threads, beside a CI run and the
+sign-off run below). The stage was still running when this record was
+written; its result is not part of it.
+
+6 Sign-off of the route stage's layout
+======================================
+
+So that the route stage's result could be judged while the ECO stage ran,
+a scratch session ran the final stage (flow/common/final.tcl) on a copy of
+the route stage's database, and the GDS was streamed from it as make
+does, in a folder beside the top's build folder. ``signoff run -j 3 --only
+slack,electrical,clocks,routing,lvs`` read that layout through a copy of
+signoff/scu.toml whose [files] named it; nothing else in the copy
+differed. It took 1,552 s and ended SIGNOFF PARTIAL, every miss matching an
+open row of signoff/pending. Results:
+
+* slack: setup -55.8 ps at SS (50 of 20,256 endpoints, 1,114 ps in all;
+  the join's out_valid register to the result FIFO through the push_data
+  multiplexer, as in section 5); hold -11.4 ps at FF (48 endpoints, 238.1
+  ps in all; column 0's feeder address registers into its first SRAM's
+  address pins) and -1.2 ps at SS (2 endpoints, from tile r0c0's sum
+  outputs to the sequencer's end_sums), the same in both modes. Run 26:
+  -5.0 ps, -10.0 ps at FF.
+* electrical: max slew at SS on 285 pins (run 26: 367), worst 0.447 ns on
+  place4582/A; at TT on 57 and at FF on 90 pins (150 and 223), worst the
+  result FIFO's scan enables (0.353 and 0.373 ns).
+* clocks: the port registers' spread from their mean 90.7 ps at SS and
+  64.2 ps at TT against 50 ps (138 and 130 of 669 over; the result's
+  dout_data registers early again), within 50 ps at FF; clock slew 65.6 ps
+  at TT against 60 ps on one pin (column 3's feeder tag_output register).
+* lvs: 14 shorts (run 26: 55), at the router's violations.
+* routing: 11 of 15 items fail, the router's 31 violations: 28 in the
+  control unit's region (x 39 to 46 um, y 40 to 58 um), one in the pocket
+  against the keep-out's edge and two in the sponge.
+
+
+7 What the next run should change
+=================================
+
+None of these has run yet.
+
+* Setup: global routing's estimate of the push_data paths was 43 ps
+  better than the routed wires gave. The multiplexer's AO21x1 outputs
+  drive the long wires down to the strip, so a stronger driver or a
+  buffer at the multiplexer, or a setup margin for global routing's
+  repair, is the first thing to try; the setup repair on the routed top
+  (resizing in place) is the other.
+* Hold: the misses at FF are at column 0's SRAM address pins and the
+  join's sums; the hold repair on the routed top, with only the changed
+  nets rerouted, is to be tried on this layout. A scratch trial on run
+  26's routed database (three threads, a hold margin of 2 ps) inserted
+  45 hold buffers, counted 197 new cells in all, and also took the wires
+  of every net within 1 um of them (4,424 nets, 4,024 of them routed): its
+  first pass left 6,692 violations (1,557 before), so that wider
+  rerouting is not the way. It was stopped after that pass.
+* The ECO stage's first passes walk the whole die (about 24 minutes
+  each), so its further routing costs about an hour at this size even
+  with 31 violations left.

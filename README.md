@@ -9,7 +9,7 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 ![Routed tile, wires M2 to M6](runs/scu_tile_route.png)
 
-![Routed top, run 26, from its GDS](runs/scu_route.png)
+![Routed top, run 27, from its GDS](runs/scu_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7).
@@ -28,11 +28,11 @@ latest measured figure, with the run that measured it.
 | core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +0.18 ps | runs/tile_6.rst, 2603b0d |
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
-| core_clk, top, global route, SS | 1,000 ps | +11.8 ps, hold +7.8 ps at FF (run 24: +10.5 ps, hold -5.3 ps) | runs/top_26.rst run 26, fb9adae |
-| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -5.0 ps (4 endpoints), in sign-off and in flat timing (run 25: -67.3 ps) | runs/top_26.rst, fb9adae |
-| Hold, top, routed, FF | >= 0 | -10.0 ps (74 endpoints); the hold repair on the routed top is left out | runs/top_26.rst, fb9adae |
+| core_clk, top, global route, SS | 1,000 ps | -24.1 ps, hold +6.2 ps at FF (run 26: +11.8 ps, hold +7.8 ps) | runs/top_27.rst run 27, 80ce803 |
+| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -55.8 ps (50 endpoints) in sign-off of run 27's route stage (run 26: -5.0 ps, 4 endpoints) | runs/top_27.rst, 80ce803 |
+| Hold, top, routed, FF | >= 0 | -11.4 ps (48 endpoints; run 26: -10.0 ps); the hold repair on the routed top is left out | runs/top_27.rst, 80ce803 |
 | core_clk skew across the levels | within 100 ps, routed | 175.9 ps at SS, 104.5 ps at FF (make check-skew); neighbour hops up to 38.0 ps at SS against 30 ps | runs/top_26.rst |
-| Top DRC | no class beyond a stock block's | 1,557 router violations left after eight passes, 118 sign-off drc markers in 8 rules; LVS 55 shorts | runs/top_26.rst |
+| Top DRC | no class beyond a stock block's | 31 router violations left after eight passes (run 26: 1,557), LVS 14 shorts; sign-off drc on run 26: 118 markers in 8 rules, not run on run 27 | runs/top_27.rst, runs/top_26.rst |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
@@ -157,9 +157,17 @@ Open:
   of 30.4 to 38.0 ps against 30). The four-state reset simulation and the
   scan shift simulation through all nine chains pass on both levels'
   final netlists.
-- Run 27 takes run 26's clock tree database through global routing with
-  more of M2 to M5 left free over the control unit's lowest rows and the
-  sponge's west rows (flow/top/settings.tcl); it is not recorded yet.
+- Run 27 (runs/top_27.rst) took run 26's clock tree database through
+  global routing with more of M2 to M5 left free over the control unit's
+  lowest rows and the sponge's west rows (flow/top/settings.tcl). Detailed
+  routing took 2 h 11 min (run 26: 4 h 26 min) and left 31 violations
+  after eight passes, 28 of them in the control unit's corner. Its timing
+  is worse: setup -55.8 ps at SS on 50 endpoints, from the join through the
+  push_data multiplexer, whose AO21x1 cells drive long wires down to the
+  strip, and hold -11.4 ps at FF at column 0's SRAM address pins. The ECO
+  stage now sends the router on from the routed database when the route
+  stage leaves violations; its run on run 27 had not ended when this was
+  written.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
