@@ -144,11 +144,18 @@ AO21x1 cells, each of which drives a 28 fF wire down to a BUFx2 at the
 strip (158.7 ps, slew 364 ps), and on to the result FIFO's entries (206.2
 ps). Global routing's estimate of the same path was -12.9 ps.
 
-The ECO stage's first pass walks the whole die, as the route stage's
-first passes do: it took 24 minutes and ended with 614 violations, and the
-second ended with 614 too (on twelve threads, beside a CI run and the
-sign-off run below). The stage was still running when this record was
-written; its result is not part of it.
+The ECO stage's first passes walk the whole die, as the route stage's
+do: the first took 29 minutes and ended with 614 violations, the second
+24 minutes and 614 again (on twelve threads, beside a CI run and the
+sign-off run below). The third stopped the stage on
+``[ERROR DRT-1231] Pin u_sequencer.cmd_chal\[19\]_reg/D does not have
+access point``, so the stage wrote no database. The top's make file now
+leaves this further routing out (TOP_ECO_ROUTE=0, flow/top/top.mk): the
+ECO stage keeps the route stage's database with its 31 violations, as
+before, until it reroutes the nets of such pins and goes on. With that
+setting, ``make top-gds`` then ran extraction, the ECO stage (57 s), the
+final stage (116 s) and the GDS (21 s); its final netlist is identical to
+the scratch one of section 6 (compared with cmp).
 
 6 Sign-off of the route stage's layout
 ======================================
@@ -201,6 +208,7 @@ None of these has run yet.
   of every net within 1 um of them (4,424 nets, 4,024 of them routed): its
   first pass left 6,692 violations (1,557 before), so that wider
   rerouting is not the way. It was stopped after that pass.
-* The ECO stage's first passes walk the whole die (about 24 minutes
+* The ECO stage's first passes walk the whole die (24 to 29 minutes
   each), so its further routing costs about an hour at this size even
-  with 31 violations left.
+  with 31 violations left, and it must take the wires off a pin's net and
+  go on where the router stops on DRT-1231, as on run 27.

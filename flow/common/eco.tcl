@@ -45,11 +45,14 @@ puts "Violations left by the route stage: $route_left"
 # Where no hold repair runs, the routed database is kept, unless the route
 # stage's capped passes left violations: the router then goes on from the
 # routed database, which keeps its wires and works where the violations
-# are.
+# are. A level's make file may leave that out (ECO_ROUTE=0); the
+# violations then stand in the route stage's report.
 proc keep_or_finish_routing {reason} {
   global route_left route_passes report_dir
   if {!$route_left} {
     puts "$reason: the routed database is kept"
+  } elseif {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+    puts "$reason: the routed database is kept with the route stage's $route_left violations"
   } else {
     puts "$reason: the router goes on for at most $route_passes passes"
     detailed_route \

@@ -165,9 +165,9 @@ Open:
   is worse: setup -55.8 ps at SS on 50 endpoints, from the join through the
   push_data multiplexer, whose AO21x1 cells drive long wires down to the
   strip, and hold -11.4 ps at FF at column 0's SRAM address pins. The ECO
-  stage now sends the router on from the routed database when the route
-  stage leaves violations; its run on run 27 had not ended when this was
-  written.
+  stage can send the router on from the routed database when the route
+  stage leaves violations, but on run 27 its third pass stopped on a pin
+  without an access point (DRT-1231), so the top leaves that out for now.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
