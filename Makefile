@@ -70,7 +70,7 @@ GRT_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/global
                      flow/common/report.tcl
 ROUTE_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/route.tcl
 ECO_SCRIPTS       := flow/common/kit.tcl flow/common/load.tcl flow/common/eco.tcl \
-                     flow/common/extract.tcl flow/common/report.tcl
+                     flow/common/reroute.tcl flow/common/extract.tcl flow/common/report.tcl
 FINAL_SCRIPTS     := flow/common/kit.tcl flow/common/load.tcl flow/common/final.tcl \
                      flow/common/report.tcl
 VIEW_SCRIPTS      := flow/common/kit.tcl flow/common/load.tcl flow/common/views.tcl

@@ -85,28 +85,15 @@ top-check-reports: $(TOP_OUT)/place.odb
 # Clock tree, routing and fill
 # ----------------------------------------------------------------------------
 # Routing runs on eight threads, since it starts when the tile is done.
-# Detailed routing and the ECO stage, which may go on routing, run on
-# twelve, since they are the longest stages and little else can run beside
-# them. Their thread counts are fixed, so that their results repeat. The
-# route stage's passes are capped: on six threads the first eight passes
-# took 4.8 hours and still left 3,475 violations, falling by about a tenth
-# a pass. The cap ends the stage in bounded time. The ECO stage can send
-# the router on from the routed database where the last pass leaves
-# violations, for at most TOP_ECO_PASSES more passes. On run 27 (31
-# violations left) its first two passes walked the whole die in 29 and 24
-# minutes and ended with 614 violations each, and its third stopped on a
-# register's D pin without an access point (DRT-1231), so the top leaves it
-# out (TOP_ECO_ROUTE=0) until the stage reroutes such pins' nets and goes on.
-# The hold repair on the routed top is left out (ECO_HOLD_REPAIR=0). On run
-# 25 its log reported one hold buffer and 0.3% more cell area, its
-# legalization moved 2,152 cells and 5,441 nets lost their wires, and the
-# router's first pass stood at 5,753 violations a third of the way through
-# (2,487 before) when it stopped on a scan enable pin without an access
-# point (DRT-1231).
+# Detailed routing and the ECO stage, which goes on routing, run on twelve,
+# since they are the longest stages and little else can run beside them.
+# Their thread counts are fixed, so that their results repeat. The route
+# stage's passes are capped: on six threads the first eight passes took 4.8
+# hours and still left 3,475 violations, falling by about a tenth a pass.
+# The cap ends the stage in bounded time. The top's ECO stage
+# (flow/top/eco.tcl, which sets its own pass cap) mends timing on the
+# routed database and sends the router on from it.
 TOP_ROUTE_PASSES    := 8
-TOP_ECO_PASSES      := 24
-TOP_ECO_ROUTE       := 0
-TOP_ECO_HOLD_REPAIR := 0
 TOP_ROUTE_ENV       := $(call top_env,8)
 TOP_ROUTE_OPENROAD  := $(call top_openroad,8)
 TOP_DETAIL_ENV      := $(call top_env,12)
@@ -132,11 +119,12 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
 	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_DETAIL_ENV) ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(TOP_DETAIL_OPENROAD) flow/common/route.tcl)
 
 $(TOP_OUT)/eco.inputs: $(TOP_OUT)/route.odb FORCE
-	$(call record_inputs,$< flow/common/eco.tcl flow/common/extract.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))
+	$(call record_inputs,$< flow/top/eco.tcl flow/common/reroute.tcl flow/common/extract.tcl flow/common/report.tcl \
+	  $(TOP_SDC) $(TOP_COMMON))
 
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/eco.inputs
 	$(call run_logged,$(TOP_OUT)/logs/extract_route.log,env $(TOP_ROUTE_ENV) CHECKPOINT=route $(TOP_ROUTE_OPENROAD) flow/common/extract.tcl)
-	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_DETAIL_ENV) ROUTE_PASSES=$(TOP_ECO_PASSES) ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_HOLD_REPAIR=$(TOP_ECO_HOLD_REPAIR) $(TOP_DETAIL_OPENROAD) flow/common/eco.tcl)
+	$(call run_logged,$(TOP_OUT)/logs/eco.log,env $(TOP_DETAIL_ENV) $(TOP_DETAIL_OPENROAD) flow/top/eco.tcl)
 
 $(TOP_OUT)/final.inputs: $(TOP_OUT)/eco.odb FORCE
 	$(call record_inputs,$< flow/common/final.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_COMMON))

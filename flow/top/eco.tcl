@@ -1,0 +1,308 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : scu's ECO stage on the routed database, on extracted parasitics
+# ----------------------------------------------------------------------------
+# The route stage's layout of run 27 (runs/top_27.rst) left 31 router
+# violations and, on its extracted parasitics, missed setup by 55.8 ps at SS
+# (the push_data multiplexer's AO21x1 cells driving long wires to the
+# result FIFO), hold by 14.2 ps at FF (column 0's SRAM address pins), and
+# clocked the result's dout_data registers about 90 ps before the mean of
+# the registers, against a port budget of 50 ps. This stage mends those on
+# the routed database, in this order:
+#  - the hold cells between the input ports named below and their input
+#    buffers come out;
+#  - the output registers' clock: delay cells between the output clock
+#    gate and its subtree, until its registers' mean arrival at SS lies
+#    within half a cell of the mean of every core_clk register;
+#  - slew and capacitance (repair_design), then setup with a small margin,
+#    then hold at FF with a margin, keeping off the input ports' nets;
+#  - the cells in the boxes named below move out of them;
+#  - then only new, resized and those moved cells are legalized (every
+#    other cell is locked), the wires of each net whose pins, cells or
+#    places changed are taken off, and the router goes on from the
+#    database, rerouting those nets and working off the violations that
+#    the route stage left. Where it stops on a pin without an access
+#    point (DRT-1231), the wires of that pin's net come off too and it
+#    starts again (route_on in flow/common/reroute.tcl).
+# Timing here is read on the route stage's extracted parasitics; a net
+# that an edit changes keeps them, or has none if new, until the final
+# stage extracts the rerouted layout.
+
+source flow/common/load.tcl
+source flow/common/report.tcl
+source flow/common/reroute.tcl
+
+# Clock gate outputs whose subtrees hold only port registers that the tree
+# clocks early: the result's output gate (run 27: its 129 registers at
+# 427 to 432 ps at SS on the route stage's parasitics, against a mean of
+# 523 ps over the 7,945 core_clk register pins)
+set eco_port_clock_nets {u_egress.output_clk}
+set eco_clock_delay_cell BUFx2
+set eco_setup_margin_ps  5
+# On run 27's route stage, sign-off read hold at FF 2.8 ps better than
+# this stage's parasitics (-11.4 against -14.2 ps). With the tree's margin
+# of 12 ps, 2,006 endpoints would take 2,050 hold buffers; with 5 ps,
+# about 250 endpoints are below it.
+set eco_hold_margin_ps   5
+# Input ports whose hold cells, between the port and its input buffer, are
+# taken out. Such cells delay every load of the port, those with setup to
+# spare and those without. Global routing's hold repair put two on
+# din_valid (run 27), whose path to the ingress data gate's enable then
+# missed setup by 45 ps at SS on the route stage's parasitics (35 ps after
+# the setup repair), while the hold of its other loads at FF had 23 ps to
+# spare with both cells in. The hold repair below keeps off the port nets,
+# so that its cells go only on the branches that need them.
+set eco_port_hold_chains {din_valid}
+# Cells cleared from the control unit's lowest rows at the pocket's mouth:
+# 28 of run 27's 31 router violations lay there (x 39.9 to 42.7 um, y 40.1
+# to 40.6 um), between the keep-out's corner, whose blockage leaves those
+# cells' pins no tracks below them, and the wires that turn down through
+# the pocket to the strip. The continued routing of run 27 still had 25
+# there after five more passes. The cells in the box move out and a
+# placement blockage keeps it free.
+set eco_clear_boxes {{39.5 40.0 43.5 40.81}}
+# Passes of the continued routing
+set eco_route_passes 24
+
+read_corner_views {ss ff}
+read_checkpoint route
+apply_cell_rules
+
+# The hold cells of the ports named above go first, before the parasitics
+# are read and the global router takes the database, so that no timing or
+# routing data refer to their nets. Until the router reroutes it, the port
+# net keeps the wire that it had to the first hold cell.
+proc remove_port_hold_chain {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco: no net on port $port"
+  }
+  set port_net [$bterm getNet]
+  set net   $port_net
+  set chain {}
+  while 1 {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}
+    }] ""]
+    if {[llength $loads] != 1 || ![string match hold* [[[lindex $loads 0] getInst] getName]]} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {![llength $chain]} {
+    error "eco: port $port has no hold cells ahead of its input buffer"
+  }
+  set names [lmap inst $chain {$inst getName}]
+  set nets  [lmap inst $chain {[$inst findITerm Y] getNet}]
+  foreach inst $chain {
+    odb::dbInst_destroy $inst
+  }
+  # The input buffer is a cell that repair must not touch; its connection
+  # is moved all the same
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm connect $port_net
+    $load setDoNotTouch $kept
+  }
+  foreach old $nets {
+    odb::dbNet_destroy $old
+  }
+  puts "Hold cells taken off port $port: $names"
+}
+# Every net's pins as routed, so that the nets that the edits change lose
+# their wires before rerouting
+set block  [ord::get_db_block]
+set before [net_signatures]
+foreach port $eco_port_hold_chains {
+  remove_port_hold_chain $port
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+read_spef $build_dir/route.spef
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+report_corner_summary eco_before
+
+puts "Violations left by the route stage: [route_violations $report_dir/route_drc.rpt]"
+
+proc eco_summary {step} {
+  puts [format "%s: setup at SS %.1f ps (TNS %.1f ps), hold at FF %.1f ps, at SS %.1f ps" $step \
+    [scene_slack_ps ss max] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}] \
+    [scene_slack_ps ff min] [scene_slack_ps ss min]]
+}
+eco_summary "Route stage, with din_valid's hold cells out"
+
+# ----------------------------------------------------------------------------
+# Edits; every placed cell is locked, so that only new cells move
+# ----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+apply_route_adjustments
+global_route -start_incremental
+
+# Mean clock arrival at SS of some register clock pins (ps)
+proc mean_arrival_ps {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "eco: no clock arrival on [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Register clock pins below a clock net, through buffers
+proc clock_pins_below {net_name} {
+  set block [ord::get_db_block]
+  set net   [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no clock net $net_name"
+  }
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[regexp {^BUF} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [sta::find_pin [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: [$net getName] has no driver"
+}
+
+set all_clock_pins [all_registers -clock core_clk -clock_pins]
+set clock_cells 0
+foreach net_name $eco_port_clock_nets {
+  set pins [clock_pins_below $net_name]
+  set driver_net [$block findNet $net_name]
+  set own  [mean_arrival_ps $pins]
+  set mean [mean_arrival_ps $all_clock_pins]
+  # Half a cell's delay, taken as 10 ps until the first cell shows it
+  set half_step_ps 10.0
+  set cells 0
+  while {$mean - $own > $half_step_ps} {
+    puts [format "%s: %d registers at %.1f ps at SS, all core_clk registers at %.1f ps" \
+      $net_name [llength $pins] $own $mean]
+    if {$cells == 8} {
+      error "eco: $net_name is still early after eight delay cells"
+    }
+    # The delay cell stands beside the cell that drives the net. The net
+    # keeps its loads and its name, and the cell's input takes a net of
+    # its own (whose name may take a number appended).
+    set driver [clock_net_driver $driver_net]
+    insert_buffer -buffer_cell [kit_cell $eco_clock_delay_cell [lindex $vt_list 0]] \
+      -net $net_name -buffer_name eco_clock_delay_$clock_cells \
+      -net_name eco_clock_delay_${clock_cells}_net \
+      -location [lmap value [$driver getLocation] {ord::dbu_to_microns $value}]
+    set inst [clock_net_driver $driver_net]
+    if {![string match eco_clock_delay_* [$inst getName]]} {
+      error "eco: $net_name is driven by [$inst getName] after the delay cell went in"
+    }
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    if {[$driver getGroup] ne "NULL"} {
+      [$driver getGroup] addInst $inst
+    }
+    incr cells
+    incr clock_cells
+    set later [mean_arrival_ps $pins]
+    set half_step_ps [expr {($later - $own) / 2.0}]
+    set own  $later
+    set mean [mean_arrival_ps $all_clock_pins]
+  }
+  puts [format "%s: %d registers at %.1f ps at SS after %d delay cells, all core_clk registers at %.1f ps" \
+    $net_name [llength $pins] $own $cells $mean]
+}
+puts "Clock delay cells ahead of the port registers' subtrees: $clock_cells"
+eco_summary "Clock delay cells"
+
+repair_design
+eco_summary "Slew repair"
+repair_timing -setup -setup_margin $eco_setup_margin_ps
+eco_summary "Setup repair"
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+eco_summary "Hold repair"
+
+# The cells in the boxes are unlocked, and legalization moves them clear of
+# the new blockages (evict_misplaced_cells in hooks.tcl)
+foreach box $eco_clear_boxes {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  set cleared 0
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set bounds [$inst getBBox]
+    if {[$bounds xMax] > $x0 && [$bounds xMin] < $x1 && [$bounds yMax] > $y0 && [$bounds yMin] < $y1} {
+      $inst setPlacementStatus PLACED
+      incr cleared
+    }
+  }
+  puts "Cells moved out of $box um: $cleared"
+}
+
+legalize_cells
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+report_corner_summary eco_edits
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+puts "Nets whose wires were taken off: [unroute_changed_nets $before]"
+# The routed wires already fill the grid's capacity in places, so the new
+# nets are guided through any overflow and the detailed router settles it.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+set attempts [route_on $report_dir/eco_drc.rpt $eco_route_passes $report_dir/eco_route.log]
+puts "Detailed routing ended on attempt $attempts"
+check_antennas -report_file $report_dir/eco_antennas.rpt
+
+write_checkpoint eco
