@@ -266,8 +266,8 @@ foreach net $port_nets {
 }
 eco_summary "Hold repair"
 
-# The cells in the boxes are unlocked, and legalization moves them clear of
-# the new blockages (evict_misplaced_cells in hooks.tcl)
+# The cells in the boxes are unlocked, and legalization below moves them
+# clear of the new blockages
 foreach box $eco_clear_boxes {
   lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
@@ -284,7 +284,118 @@ foreach box $eco_clear_boxes {
   puts "Cells moved out of $box um: $cleared"
 }
 
-legalize_cells
+# Legalization of the new cells where the repair put them. The level's
+# legalize_cells would first join each new buffer to the region of the
+# cells around its tree and bring it inside that region: on run 27 that
+# moved 53 of the new cells more than 20 um (a wire buffer of the sponge's
+# output 240 um), and it takes a new buffer that stands inside a region
+# only where global routing's results are in the session, which they are
+# not here. So a new cell that stands inside a region joins that region's
+# group, cells on macros, in the keep-out or in the new blockages move just
+# clear of them (evict_misplaced_cells in hooks.tcl), and the legalizer
+# places them.
+set region_boxes {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+}
+set joined 0
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  dict set placed [$inst getName] [$inst getLocation]
+  if {[$inst getGroup] ne "NULL"} continue
+  set bounds [$inst getBBox]
+  set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+  set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+  foreach box $region_boxes {
+    lassign $box x0 y0 x1 y1 group
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      $group addInst $inst
+      incr joined
+      break
+    }
+  }
+}
+puts "New cells joined to the region they stand in: $joined"
+
+# A new cell on a macro moves just clear of its nearest edge, and joins the
+# region it then stands in, if any. evict_misplaced_cells would take it to
+# the side nearest to its nets' other pins that no other unit's region
+# covers: a hold cell that the repair put on tile r0c0's west edge went 83
+# um east across the tile, past the challenge unit's region beside it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core [$block getCoreArea]
+set gap  [ord::microns_to_dbu 0.5]
+set off_macros 0
+foreach name [dict keys $placed] {
+  set inst [$block findInst $name]
+  if {[lsearch -exact $locked $name] >= 0} continue
+  set bounds [$inst getBBox]
+  set width  [expr {[$bounds xMax] - [$bounds xMin]}]
+  set height [expr {[$bounds yMax] - [$bounds yMin]}]
+  set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+  set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set sides {}
+    foreach {new_x new_y} [list \
+        [expr {$x0 - $width - $gap}] [$bounds yMin] \
+        [expr {$x1 + $gap}] [$bounds yMin] \
+        [$bounds xMin] [expr {$y0 - $height - $gap}] \
+        [$bounds xMin] [expr {$y1 + $gap}]] {
+      if {$new_x < [$core xMin] || $new_y < [$core yMin] ||
+          $new_x + $width > [$core xMax] || $new_y + $height > [$core yMax]} continue
+      lappend sides [list [expr {abs($new_x - [$bounds xMin]) + abs($new_y - [$bounds yMin])}] $new_x $new_y]
+    }
+    if {![llength $sides]} break
+    lassign [lindex [lsort -real -index 0 $sides] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr off_macros
+    if {[$inst getGroup] eq "NULL"} {
+      set centre_x [expr {$new_x + $width / 2}]
+      set centre_y [expr {$new_y + $height / 2}]
+      foreach region $region_boxes {
+        lassign $region rx0 ry0 rx1 ry1 group
+        if {$centre_x > $rx0 && $centre_x < $rx1 && $centre_y > $ry0 && $centre_y < $ry1} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+    break
+  }
+}
+puts "New cells moved just clear of a macro's nearest edge: $off_macros"
+puts "Cells moved clear of macros, keep-out, fences and blockages: [evict_misplaced_cells]"
+if {[catch {detailed_placement -max_displacement $max_displacement_um} message]} {
+  puts "Legalization within $max_displacement_um um failed ($message); retried within 200 um"
+  detailed_placement -max_displacement {200 100}
+}
+set moves {}
+dict for {name location} $placed {
+  lassign $location x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] $name]
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+set far 0
+foreach move $moves {
+  if {[lindex $move 0] > 10.0} {
+    incr far
+  }
+}
+puts [format "Cells legalized: %d, %d of them moved more than 10 um" [llength $moves] $far]
+foreach move [lrange $moves 0 9] {
+  puts [format "cell moved %.1f um: %s" {*}$move]
+}
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
