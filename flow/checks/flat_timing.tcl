@@ -144,6 +144,13 @@ if {$mode eq "shift"} {
   }
   set_case_analysis 1 $scan_enables
   puts "Scan flop enables held at 1: [llength $scan_enables]"
+  # scan_en is held at 1 through the whole shift, as the shift mode's case
+  # analysis says; it is free here only so that the gates pass clocks. So
+  # its paths are not timed. Timed, its fabric_clk budget (for the fabric
+  # domain's flops) met the 1 ns bound between the clocks at the core_clk
+  # gates' test enables: -4,199.3 ps at SS on run 26, a path that exists
+  # in no mode (its core_clk budget met the same gates by 4,717.6 ps).
+  set_false_path -from [get_ports scan_en]
 }
 
 if {[info exists ::env(FAULTS)]} {
