@@ -15,12 +15,11 @@
 #    within half a cell of the mean of every core_clk register;
 #  - slew and capacitance (repair_design), then setup with a small margin,
 #    then hold at FF with a margin, keeping off the input ports' nets;
-#  - the cells in the boxes named below move out of them;
-#  - then only new, resized and those moved cells are legalized (every
-#    other cell is locked), the wires of each net whose pins, cells or
-#    places changed are taken off, and the router goes on from the
-#    database, rerouting those nets and working off the violations that
-#    the route stage left. Where it stops on a pin without an access
+#  - then only new and resized cells are legalized (every other cell is
+#    locked), the placement is checked, the wires of each net whose pins,
+#    cells or places changed are taken off, and the router goes on from
+#    the database, rerouting those nets and working off the violations
+#    that the route stage left. Where it stops on a pin without an access
 #    point (DRT-1231), the wires of that pin's net come off too and it
 #    starts again (route_on in flow/common/reroute.tcl).
 # Timing here is read on the route stage's extracted parasitics; a net
@@ -52,14 +51,6 @@ set eco_hold_margin_ps   5
 # spare with both cells in. The hold repair below keeps off the port nets,
 # so that its cells go only on the branches that need them.
 set eco_port_hold_chains {din_valid}
-# Cells cleared from the control unit's lowest rows at the pocket's mouth:
-# 28 of run 27's 31 router violations lay there (x 39.9 to 42.7 um, y 40.1
-# to 40.6 um), between the keep-out's corner, whose blockage leaves those
-# cells' pins no tracks below them, and the wires that turn down through
-# the pocket to the strip. The continued routing of run 27 still had 25
-# there after five more passes. The cells in the box move out and a
-# placement blockage keeps it free.
-set eco_clear_boxes {{39.5 40.0 43.5 40.81}}
 # Passes of the continued routing
 set eco_route_passes 24
 
@@ -142,10 +133,12 @@ eco_summary "Route stage, with din_valid's hold cells out"
 # Edits; every placed cell is locked, so that only new cells move
 # ----------------------------------------------------------------------------
 set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 apply_route_adjustments
@@ -266,23 +259,19 @@ foreach net $port_nets {
 }
 eco_summary "Hold repair"
 
-# The cells in the boxes are unlocked, and legalization below moves them
-# clear of the new blockages
-foreach box $eco_clear_boxes {
-  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-  set cleared 0
-  foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set bounds [$inst getBBox]
-    if {[$bounds xMax] > $x0 && [$bounds xMin] < $x1 && [$bounds yMax] > $y0 && [$bounds yMin] < $y1} {
-      $inst setPlacementStatus PLACED
-      incr cleared
-    }
+# A cell that the repair resized keeps its place but not its width, so it
+# is unlocked for the legalizer to place; locked, it overlapped its
+# neighbours (nine overlaps in run 28's first ECO stage, which left 885
+# router violations that no pass could mend).
+set resized 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    incr resized
   }
-  puts "Cells moved out of $box um: $cleared"
 }
+puts "Resized cells unlocked for legalization: $resized"
 
 # Legalization of the new cells where the repair put them. The level's
 # legalize_cells would first join each new buffer to the region of the
@@ -291,9 +280,9 @@ foreach box $eco_clear_boxes {
 # output 240 um), and it takes a new buffer that stands inside a region
 # only where global routing's results are in the session, which they are
 # not here. So a new cell that stands inside a region joins that region's
-# group, cells on macros, in the keep-out or in the new blockages move just
-# clear of them (evict_misplaced_cells in hooks.tcl), and the legalizer
-# places them.
+# group, new cells on macros, in the keep-out or in another unit's fence
+# move just clear of them (below and evict_misplaced_cells in hooks.tcl),
+# and the legalizer places them with the resized cells.
 set region_boxes {}
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
@@ -374,7 +363,8 @@ foreach name [dict keys $placed] {
   }
 }
 puts "New cells moved just clear of a macro's nearest edge: $off_macros"
-puts "Cells moved clear of macros, keep-out, fences and blockages: [evict_misplaced_cells]"
+puts "Cells moved clear of macros, keep-out and fences: [evict_misplaced_cells]"
+
 if {[catch {detailed_placement -max_displacement $max_displacement_um} message]} {
   puts "Legalization within $max_displacement_um um failed ($message); retried within 200 um"
   detailed_placement -max_displacement {200 100}
@@ -398,9 +388,13 @@ foreach move [lrange $moves 0 9] {
 }
 foreach name $locked {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+# An illegal placement stops the stage here, before the hour of routing
+if {[catch {check_placement -verbose} message]} {
+  error "eco: the legalized placement fails its check ($message)"
 }
 report_corner_summary eco_edits
 
