@@ -19,56 +19,57 @@ files the run used.
 
 .. table:: Runs
 
-   ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
-   No.   Level            Stage       Commit       WNS ps   TNS ps      Hold ps   Overflow   DRC       Cells     Area um2
-   ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
-   1     scu_tile         placement   08ad1b6 (1)  -156.0   -9,667.6    +9.8      n/a        n/a       28,117    (59.3%)
-   2     scu_tile         placement   208969a      -570.8   -87,312.4   +10.0     n/a        n/a       28,232    3,705 (60.0%)
-   3     scu_tile         placement   (2)          -103.2   -5,356.9    +9.8      n/a        n/a       n/r       n/r
-   4     scu_tile         placement   8802d0c      +20.5    0.0         +10.0     n/a        n/a       27,836    3,654 (59.2%)
-   4a    scu_tile         placement   ed3f769      +19.5    0.0         +10.3     n/a        n/a       27,883    (59.2%)
-   5     scu              placement   (3)          -364.4   -228,786.3  +9.5      n/a        n/a       n/r       n/r
-   6     scu              placement   (3)          -181.3   -33,063.2   +9.4      n/a        n/a       n/r       n/r
-   7     scu              placement   (4)          -526.1   -76,030.1   +9.5      n/a        n/a       n/r       n/r
-   8     scu              placement   (4)          -247.0   -71,519.3   +9.5      n/a        n/a       54,167    6,640 (20.1%)
-   9     scu              placement   (5)          -17.0    -133        +9.4      n/a        n/a       53,363    n/r
-   10    scu              placement   ed3f769      -17.0    -133.1      +9.4      n/a        n/a       53,363    6,569 (19.9%)
-   5     scu_tile         sign-off    6fff44f      +21.4    0.0         +11.8     0          0         29,113    3,841 (62.7%)
-   6     scu_tile         sign-off    2603b0d      +0.2     0.0         +6.2      0          0         29,054    3,859 (63.0%)
-   11    scu              tree        dd4a684 (6)  -45.9    n/r         -227.0    n/a        n/a       n/r       n/r
-   12    scu              tree        b337cfb (6)  -361.3   n/r         -309.7    n/a        n/a       n/r       n/r
-   13    scu              tree        0a14b8f (6)  -122.1   -2,731.3    -27.4     n/a        n/a       n/r       n/r
-   14    scu              glob. route ab4ab1c (6)  n/r      n/r         n/r       (7)        n/a       n/r       n/r
-   15    scu              tree        ab4ab1c (8)  -634.8   -116,506.6  -549.7    n/a        n/a       n/r       n/r
-   16    scu              tree        ab4ab1c (9)  n/r      n/r         n/r       n/a        n/a       n/r       n/r
-   7     scu_tile         final       b7347ec      (10)     (10)        (10)      0          (10)      29,054    (10)
-   17    scu              tree        b7347ec      -50.5    -78.5       +8.8      n/a        n/a       63,760    70,901 (72.7%)
-   17    scu              glob. route b7347ec      n/r      n/r         n/r       (11)       n/a       n/r       n/r
-   18    scu              tree        (12)         -34.3    -69.4       +7.1      n/a        n/a       63,566    70,884 (72.7%)
-   19    scu              glob. route (13)         -482.0   -57,754.3   -332.8    0          n/a       n/r       n/r
-   20    scu              tree        (14)         -36.9    -77.2       +9.2      n/a        n/a       n/r       n/r
-   20    scu              glob. route (14)         -442.5   -29,766.7   -179.4    0          n/a       n/r       n/r
-   21    scu              tree        b61a8f8      -47.1    -338.3      +8.5      n/a        n/a       63,835    70,964 (72.7%)
-   21    scu              glob. route b61a8f8 (15) -40.5    n/r         -28.8     0          n/a       n/r       n/r
-   22    scu              tree        9b71921      +13.5    0.0         +8.1      n/a        n/a       60,046    70,635 (72.4%)
-   22    scu              glob. route 9b71921      -113.3   -9,758.2    -1.4      0          n/a       n/r       n/r
-   23    scu              tree        (16)         -63.9    -3,127.0    +8.8      n/a        n/a       n/r       n/r
-   23    scu              glob. route (16)         n/r      n/r         n/r       (17)       n/a       n/r       n/r
-   24    scu              glob. route (18)         +10.5    0.0         -5.3      0          n/a       n/r       n/r
-   24    scu              tree        7efb627      +13.5    0.0         +8.1      n/a        n/a       60,046    70,635 (72.4%)
-   24    scu              glob. route 7efb627      +10.5    0.0         -5.3      0          n/a       n/r       n/r
-   25    scu              det. route  4a4bb34 (19) -71.4    -7,324.4    -62.0     0          2,487     61,462    70,749 (72.5%)
-   25    scu              sign-off    1031d1c      -67.3    -5,664.7    -25.8     0          2,487     61,462    70,749 (72.5%)
-   26    scu              placement   fb9adae      +9.4     0.0         n/a       n/a        n/a       54,086    69,996 (71.8%)
-   26a   scu              tree        (20)         -91.3    -50,681.1   +6.4      n/a        n/a       n/r       n/r
-   26    scu              tree        fb9adae      -13.0    -13.0       +9.9      n/a        n/a       60,261    70,650 (72.4%)
-   26    scu              glob. route fb9adae      +11.8    0.0         +7.8      0          n/a       n/r       n/r
-   26    scu              det. route  fb9adae (21) -5.0     -11.3       -10.1     0          1,557     60,990    70,727 (72.5%)
-   26    scu              sign-off    ba219e9 (22) -5.0     -11.3       -10.0     0          1,557     60,990    70,727 (72.5%)
-   27    scu              glob. route 80ce803 (23) -24.1    -142.6      +6.2      0          n/a       n/r       n/r
-   27    scu              det. route  80ce803 (24) -55.8    -1,114.4    -14.2     0          31        61,493    70,767 (72.5%)
-   27    scu              sign-off    (25)         -55.8    -1,114.4    -11.4     0          31        61,493    70,767 (72.5%)
-   ====  ===============  ==========  ===========  =======  ==========  ========  =========  ========  ========  ==============
+   ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
+   No.  Level     Stage        Commit        WNS ps    TNS ps      Hold ps  Overflow  DRC     Cells   Area um2
+   ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
+   1    scu_tile  placement    08ad1b6 (1)   -156.0    -9,667.6    +9.8     n/a       n/a     28,117  (59.3%)
+   2    scu_tile  placement    208969a       -570.8    -87,312.4   +10.0    n/a       n/a     28,232  3,705 (60.0%)
+   3    scu_tile  placement    (2)           -103.2    -5,356.9    +9.8     n/a       n/a     n/r     n/r
+   4    scu_tile  placement    8802d0c       +20.5     0.0         +10.0    n/a       n/a     27,836  3,654 (59.2%)
+   4a   scu_tile  placement    ed3f769       +19.5     0.0         +10.3    n/a       n/a     27,883  (59.2%)
+   5    scu       placement    (3)           -364.4    -228,786.3  +9.5     n/a       n/a     n/r     n/r
+   6    scu       placement    (3)           -181.3    -33,063.2   +9.4     n/a       n/a     n/r     n/r
+   7    scu       placement    (4)           -526.1    -76,030.1   +9.5     n/a       n/a     n/r     n/r
+   8    scu       placement    (4)           -247.0    -71,519.3   +9.5     n/a       n/a     54,167  6,640 (20.1%)
+   9    scu       placement    (5)           -17.0     -133        +9.4     n/a       n/a     53,363  n/r
+   10   scu       placement    ed3f769       -17.0     -133.1      +9.4     n/a       n/a     53,363  6,569 (19.9%)
+   5    scu_tile  sign-off     6fff44f       +21.4     0.0         +11.8    0         0       29,113  3,841 (62.7%)
+   6    scu_tile  sign-off     2603b0d       +0.2      0.0         +6.2     0         0       29,054  3,859 (63.0%)
+   11   scu       tree         dd4a684 (6)   -45.9     n/r         -227.0   n/a       n/a     n/r     n/r
+   12   scu       tree         b337cfb (6)   -361.3    n/r         -309.7   n/a       n/a     n/r     n/r
+   13   scu       tree         0a14b8f (6)   -122.1    -2,731.3    -27.4    n/a       n/a     n/r     n/r
+   14   scu       glob. route  ab4ab1c (6)   n/r       n/r         n/r      (7)       n/a     n/r     n/r
+   15   scu       tree         ab4ab1c (8)   -634.8    -116,506.6  -549.7   n/a       n/a     n/r     n/r
+   16   scu       tree         ab4ab1c (9)   n/r       n/r         n/r      n/a       n/a     n/r     n/r
+   7    scu_tile  final        b7347ec (10)  (10)      (10)        0        (10)      29,054  (10)
+   17   scu       tree         b7347ec       -50.5     -78.5       +8.8     n/a       n/a     63,760  70,901 (72.7%)
+   17   scu       glob. route  b7347ec       n/r       n/r         n/r      (11)      n/a     n/r     n/r
+   18   scu       tree         (12)          -34.3     -69.4       +7.1     n/a       n/a     63,566  70,884 (72.7%)
+   19   scu       glob. route  (13)          -482.0    -57,754.3   -332.8   0         n/a     n/r     n/r
+   20   scu       tree         (14)          -36.9     -77.2       +9.2     n/a       n/a     n/r     n/r
+   20   scu       glob. route  (14)          -442.5    -29,766.7   -179.4   0         n/a     n/r     n/r
+   21   scu       tree         b61a8f8       -47.1     -338.3      +8.5     n/a       n/a     63,835  70,964 (72.7%)
+   21   scu       glob. route  b61a8f8 (15)  -40.5     n/r         -28.8    0         n/a     n/r     n/r
+   22   scu       tree         9b71921       +13.5     0.0         +8.1     n/a       n/a     60,046  70,635 (72.4%)
+   22   scu       glob. route  9b71921       -113.3    -9,758.2    -1.4     0         n/a     n/r     n/r
+   23   scu       tree         (16)          -63.9     -3,127.0    +8.8     n/a       n/a     n/r     n/r
+   23   scu       glob. route  (16)          n/r       n/r         n/r      (17)      n/a     n/r     n/r
+   24   scu       glob. route  (18)          +10.5     0.0         -5.3     0         n/a     n/r     n/r
+   24   scu       tree         7efb627       +13.5     0.0         +8.1     n/a       n/a     60,046  70,635 (72.4%)
+   24   scu       glob. route  7efb627       +10.5     0.0         -5.3     0         n/a     n/r     n/r
+   25   scu       det. route   4a4bb34 (19)  -71.4     -7,324.4    -62.0    0         2,487   61,462  70,749 (72.5%)
+   25   scu       sign-off     1031d1c       -67.3     -5,664.7    -25.8    0         2,487   61,462  70,749 (72.5%)
+   26   scu       placement    fb9adae       +9.4      0.0         n/a      n/a       n/a     54,086  69,996 (71.8%)
+   26a  scu       tree         (20)          -91.3     -50,681.1   +6.4     n/a       n/a     n/r     n/r
+   26   scu       tree         fb9adae       -13.0     -13.0       +9.9     n/a       n/a     60,261  70,650 (72.4%)
+   26   scu       glob. route  fb9adae       +11.8     0.0         +7.8     0         n/a     n/r     n/r
+   26   scu       det. route   fb9adae (21)  -5.0      -11.3       -10.1    0         1,557   60,990  70,727 (72.5%)
+   26   scu       sign-off     ba219e9 (22)  -5.0      -11.3       -10.0    0         1,557   60,990  70,727 (72.5%)
+   27   scu       glob. route  80ce803 (23)  -24.1     -142.6      +6.2     0         n/a     n/r     n/r
+   27   scu       det. route   80ce803 (24)  -55.8     -1,114.4    -14.2    0         31      61,493  70,767 (72.5%)
+   27   scu       sign-off     (25)          -55.8     -1,114.4    -11.4    0         31      61,493  70,767 (72.5%)
+   28   scu       ECO          e53258e (26)  -1,413.5  -93,334.8   +3.3     n/a       885     61,905  n/r
+   ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
 with the utilization of the core in parentheses. Notes: (1) the RTL of that
@@ -121,7 +122,12 @@ shares of that commit (top_27.rst). (24) twelve threads, capped at eight
 passes; figures from the ECO stage's report on the route's extracted
 parasitics. (25) ``signoff run --only slack,electrical,clocks,routing,lvs``
 on the final stage's result of the route stage's database, made in a
-scratch session (top_27.rst, section 6).
+scratch session (top_27.rst, section 6). (26) run 27's route-stage database through the
+top's ECO stage (flow/top/eco.tcl) on twelve threads, 24 passes; the final
+stage stopped in check_placement (nine overlaps, 15 cells off the rows),
+so the figures are from a scratch session on the ECO stage's database and
+its own extraction, and the worst paths run through the misplaced cells
+(top_28.rst).
 
 2 Records
 =========
@@ -138,5 +144,6 @@ Run 25, the top from global routing to GDS and its first whole sign-off
 run, is recorded in ``top_25.rst``; run 26, the top from a changed
 floorplan to GDS and its sign-off run, in ``top_26.rst``; run 27, its
 routing with the control unit's lowest rows kept clearer, in
-``top_27.rst``. The figures of
+``top_27.rst``; run 28, the top's first ECO stage on run 27's routed
+database, which ended without a final database, in ``top_28.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

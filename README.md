@@ -13,10 +13,15 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7).
-The top has a GDS (run 25) that is not clean: its detailed routing was
-capped at eight passes and left 2,487 violations, nearly all at two spots,
-and it misses setup by 67.3 ps and hold by 25.8 ps. Its first whole
-`signoff run` and the own checks on it are listed in Status.
+The top has a GDS (run 27) that is not clean: its detailed routing was
+capped at eight passes and left 31 violations at the control unit's
+corner, and on its route stage's layout sign-off reads setup -55.8 ps at SS
+and hold -11.4 ps at FF. The last whole `signoff run` of the top (run 26)
+and the own checks on it are listed in Status. Run 28, the top's first
+ECO stage on run 27's routed database (runs/top_28.rst), mended timing on
+that database's parasitics but left 885 router violations and an illegal
+placement, so it has no GDS; the faults that caused it are mended in the
+flow, and that stage has not yet run again to its end.
 
 ## Targets and results
 
@@ -152,7 +157,9 @@ Open:
 - Own checks on run 26: pin alignment (1,548 pairs at zero offset), tile
   utilization, SLVT share and channel widths pass; flat timing fails
   (setup -5.0 ps at SS, hold -10.0 ps at FF, and -4,199.3 ps in shift mode
-  from scan_en to a tile's clock gate test enable); core_clk skew across
+  from scan_en to a tile's clock gate test enable, a path of no mode: the
+  check now leaves scan_en, which shift holds at 1, untimed, and its shift
+  session at SS then reads +585.6 ps on run 26's layout); core_clk skew across
   the levels fails (175.9 ps at SS against 100 ps, and four neighbour hops
   of 30.4 to 38.0 ps against 30). The four-state reset simulation and the
   scan shift simulation through all nine chains pass on both levels'
@@ -164,10 +171,24 @@ Open:
   after eight passes, 28 of them in the control unit's corner. Its timing
   is worse: setup -55.8 ps at SS on 50 endpoints, from the join through the
   push_data multiplexer, whose AO21x1 cells drive long wires down to the
-  strip, and hold -11.4 ps at FF at column 0's SRAM address pins. The ECO
-  stage can send the router on from the routed database when the route
-  stage leaves violations, but on run 27 its third pass stopped on a pin
-  without an access point (DRT-1231), so the top leaves that out for now.
+  strip, and hold -11.4 ps at FF at column 0's SRAM address pins.
+- Run 28 (runs/top_28.rst) took run 27's route-stage database through
+  the top's new ECO stage (flow/top/eco.tcl): din_valid's two hold cells
+  ahead of its input buffer out, five delay cells ahead of the output
+  clock gate's subtree (the dout_data registers' mean clock at SS from
+  430.3 to 524.2 ps, against 524.1 ps for all core_clk registers; 523.1
+  against 524.9 ps after rerouting), slew, setup and hold repair (setup
+  -3.6 ps and hold +5.0 ps on the route stage's parasitics), and 23
+  cells moved off the pocket's mouth. The router, restarted once by the
+  stage after DRT-1231 on u_sequencer.cmd_chal[19]_reg/D, stood at 885
+  violations from its fifth pass to its cap of 24, and the final stage
+  stopped in check_placement: resized cells had stayed locked and
+  overlapped their neighbours, and the cells from the pocket's mouth had
+  been put where no row lies. The stage now unlocks resized cells, checks
+  the placement before routing, and no longer clears that box; the cause
+  of most of the stuck violations (645 of 887 more than 1.5 um from any
+  added cell, many between clock root nets and the supply rails on M1
+  and M2) is not yet known.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
