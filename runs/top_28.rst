@@ -145,6 +145,12 @@ without the routing): 28 resized cells unlocked, 442 cells legalized, 8 of
 them more than 10 um, 875 nets to reroute, and the placement check passes.
 The stuck violations of section 4 are not yet explained by these faults
 alone: 645 of the 887 markers of pass 13 lay more than 1.5 um from any
-added cell. Run 29, the same database through the ECO stage of 47301c4,
+added cell, many of them between the root nets of gated clock subtrees
+(with their non-default rule) and the supply rails on M1 and M2 at clock
+gates in the open core. One guess, that the global router's incremental
+pass rewrites the guides of nets it did not reroute, was tried on run
+27's database: an incremental pass without edits changed the guides of
+none of the 60 clock root nets and left the design's 482,376 guides as
+they were. Run 29, the same database through the ECO stage of 47301c4,
 was started at the end of this record's work; it is not part of this
 record.
