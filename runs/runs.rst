@@ -126,8 +126,8 @@ scratch session (top_27.rst, section 6). (26) run 27's route-stage database thro
 top's ECO stage (flow/top/eco.tcl) on twelve threads, 24 passes; the final
 stage stopped in check_placement (nine overlaps, 15 cells off the rows),
 so the figures are from a scratch session on the ECO stage's database and
-its own extraction, and the worst paths run through the misplaced cells
-(top_28.rst).
+its own extraction, and the worst path runs through one of the
+misplaced cells (top_28.rst).
 
 2 Records
 =========

@@ -39,15 +39,15 @@ its routing.
   were below 0 ps, 151 below 2, 250 below 4 and 918 below 10 ps; sign-off
   had read this layout's hold 2.8 ps better than the stage's parasitics.
   The stage takes 5 ps.
-* Taking out every port's hold cells (516 ports had one or two) before
+* Taking out every port's hold cells (516 ports had at least one) before
   the repair made the resizer crash in its slew repair, and the resizer's
   own remove_buffers stopped on the global router's incremental data
   (GRT-0703). The stage takes out din_valid's two alone, before the
   parasitics are read.
 * The level's legalization (legalize_cells) moved 53 of the 437 new and
-  cleared cells more than 20 um (a wire buffer of the sponge's output 240
-  um, one on challenge_out_valid 63 um north of the challenge unit's
-  region): it joins a new buffer to the region of the cells around its
+  cleared cells more than 20 um (a wire buffer 240 um, from the strip's
+  east part to the control unit's region, and one on challenge_out_valid
+  63 um north of the challenge unit's region): it joins a new buffer to the region of the cells around its
   tree and brings it inside, and takes a buffer that stands inside a
   region only where global routing's results are loaded, which they are
   not in the ECO stage. A first start of the run was stopped at the
@@ -58,9 +58,8 @@ its routing.
 3 ECO stage
 ===========
 
-The scripts of commit e53258e (the comments of flow/top/eco.tcl reworded
-after the stage ran), on twelve threads, from run 27's route-stage
-database (``make top-gds``). From its log (build/scu/logs/eco.log):
+The scripts of commit e53258e, on twelve threads, from run 27's
+route-stage database (``make top-gds``). From the stage's log:
 
 * din_valid's hold cells hold12384 and hold9174 taken out: setup at SS
   -55.8 ps (TNS -1,035.7 ps, against -1,114.4 with them).
@@ -123,10 +122,11 @@ final database or GDS:
 
 Timing of the ECO stage's database on its own extraction (a scratch
 session; extract.tcl with CHECKPOINT=eco, then the stage's corners): setup
--1,413.5 ps at SS (TNS -93,334.8 ps), all the worst paths through those
+-1,413.5 ps at SS (TNS -93,334.8 ps), on a path through one of those
 cells (g_column[3]'s tail_out_data into the sequencer's tail_data
 registers, through the AO221x1 u_sequencer._5586_ in the pocket driving 48
-fF at a slew of 810 ps); hold +3.3 ps at FF and +5.4 ps at SS. The output
+fF at a slew of 810 ps; the worst path of the other endpoints, -851.5 ps
+into tail_data[42], was not read); hold +3.3 ps at FF and +5.4 ps at SS. The output
 registers' mean clock arrival at SS was 523.1 ps against 524.9 ps for all
 core_clk registers (430.3 against 522.6 ps on run 27), so the delay cells
 held after rerouting.
