@@ -180,8 +180,8 @@ Open:
   against 524.9 ps after rerouting), slew, setup and hold repair (setup
   -3.6 ps and hold +5.0 ps on the route stage's parasitics), and 23
   cells moved off the pocket's mouth. The router, restarted once by the
-  stage after DRT-1231 on u_sequencer.cmd_chal[19]_reg/D, stood at 885
-  violations from its fifth pass to its cap of 24, and the final stage
+  stage after DRT-1231 on u_sequencer.cmd_chal[19]_reg/D, stood between
+  893 and 885 violations from its fifth pass to its cap of 24, and the final stage
   stopped in check_placement: resized cells had stayed locked and
   overlapped their neighbours, and the cells from the pocket's mouth had
   been put where no row lies. The stage now unlocks resized cells, checks
