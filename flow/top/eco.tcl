@@ -16,11 +16,12 @@
 #  - slew and capacitance (repair_design), then setup with a small margin,
 #    then hold at FF with a margin, keeping off the input ports' nets;
 #  - then only new and resized cells are legalized (every other cell is
-#    locked), the placement is checked, the wires of each net whose pins,
-#    cells or places changed are taken off, and the router goes on from
-#    the database, rerouting those nets and working off the violations
-#    that the route stage left. Where it stops on a pin without an access
-#    point (DRT-1231), the wires of that pin's net come off too and it
+#    locked), and the placement is checked;
+#  - the global router guides the nets whose pins, cells or places changed
+#    (the other nets keep the route stage's guides), every signal wire
+#    comes off, and the detailed router routes the whole layout from the
+#    guides, as the route stage did. Where it stops on a pin without an
+#    access point (DRT-1231), the wires of that pin's net come off and it
 #    starts again (route_on in flow/common/reroute.tcl).
 # Timing here is read on the route stage's extracted parasitics; a net
 # that an edit changes keeps them, or has none if new, until the final
@@ -51,8 +52,10 @@ set eco_hold_margin_ps   5
 # spare with both cells in. The hold repair below keeps off the port nets,
 # so that its cells go only on the branches that need them.
 set eco_port_hold_chains {din_valid}
-# Passes of the continued routing
-set eco_route_passes 24
+# Passes of the detailed router. The route stage came down to 31
+# violations in its eight passes (run 27), passes 6 to 8 taking 4 to 8
+# minutes each; 16 bound the stage to about three hours at 12 threads.
+set eco_route_passes 16
 
 read_corner_views {ss ff}
 read_checkpoint route
@@ -130,14 +133,13 @@ proc eco_summary {step} {
 eco_summary "Route stage, with din_valid's hold cells out"
 
 # ----------------------------------------------------------------------------
-# Edits; every placed cell is locked, so that only new cells move
+# Edits; every placed cell is locked, so that only new and resized cells
+# move. The master of each locked cell is kept, to find the resized ones.
 # ----------------------------------------------------------------------------
-set locked {}
 set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
@@ -276,10 +278,10 @@ puts "Resized cells unlocked for legalization: $resized"
 # Legalization of the new cells where the repair put them. The level's
 # legalize_cells would first join each new buffer to the region of the
 # cells around its tree and bring it inside that region: on run 27 that
-# moved 53 of the new cells more than 20 um (a wire buffer of the sponge's
-# output 240 um), and it takes a new buffer that stands inside a region
-# only where global routing's results are in the session, which they are
-# not here. So a new cell that stands inside a region joins that region's
+# moved 53 of the new cells more than 20 um (a wire buffer from the strip
+# to the control unit's region 240 um), and it takes a new buffer that
+# stands inside a region only where global routing's results are in the
+# session, which they are not here. So a new cell that stands inside a region joins that region's
 # group, new cells on macros, in the keep-out or in another unit's fence
 # move just clear of them (below and evict_misplaced_cells in hooks.tcl),
 # and the legalizer places them with the resized cells.
@@ -325,7 +327,7 @@ set gap  [ord::microns_to_dbu 0.5]
 set off_macros 0
 foreach name [dict keys $placed] {
   set inst [$block findInst $name]
-  if {[lsearch -exact $locked $name] >= 0} continue
+  if {[dict exists $masters $name]} continue
   set bounds [$inst getBBox]
   set width  [expr {[$bounds xMax] - [$bounds xMin]}]
   set height [expr {[$bounds yMax] - [$bounds yMin]}]
@@ -386,9 +388,9 @@ puts [format "Cells legalized: %d, %d of them moved more than 10 um" [llength $m
 foreach move [lrange $moves 0 9] {
   puts [format "cell moved %.1f um: %s" {*}$move]
 }
-foreach name $locked {
+foreach name [dict keys $masters] {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+  if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -401,10 +403,31 @@ report_corner_summary eco_edits
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-puts "Nets whose wires were taken off: [unroute_changed_nets $before]"
+puts "Nets that the edits changed: [unroute_changed_nets $before]"
 # The routed wires already fill the grid's capacity in places, so the new
 # nets are guided through any overflow and the detailed router settles it.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Every signal wire comes off; each net keeps its guides. The router's
+# first three passes take the whole die either way (on run 29, passes 0
+# and 1 took 31 and 30 minutes at 12 threads, the route stage's took 33
+# and 34), and starting from the routed wires went wrong on this
+# database in three of three runs: pass 2 stopped on DRT-1231 at
+# u_sequencer.cmd_chal[19]_reg/D, whose net no edit had touched (run 27's
+# continued routing, runs 28 and 29), and after the restart run 28's
+# router stood at 885 to 893 violations from its fifth pass to its 24th,
+# where the route stage, starting from guides alone, had come down to 31
+# in eight passes.
+proc unroute_all_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+puts "Nets whose wires were taken off: [unroute_all_nets]"
 
 set attempts [route_on $report_dir/eco_drc.rpt $eco_route_passes $report_dir/eco_route.log]
 puts "Detailed routing ended on attempt $attempts"
