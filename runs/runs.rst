@@ -69,6 +69,9 @@ files the run used.
    27   scu       det. route   80ce803 (24)  -55.8     -1,114.4    -14.2    0         31      61,493  70,767 (72.5%)
    27   scu       sign-off     (25)          -55.8     -1,114.4    -11.4    0         31      61,493  70,767 (72.5%)
    28   scu       ECO          e53258e (26)  -1,413.5  -93,334.8   +3.3     n/a       885     61,905  n/r
+   29   scu       ECO          47301c4 (27)  n/r       n/r         n/r      n/a       n/r     n/r     n/r
+   30   scu       ECO          786d34c (28)  -15.3     -41.6       +1.8     n/a       1       61,905  70,797 (72.6%)
+   30   scu       sign-off     786d34c (29)  -15.3     -41.6       met      n/a       1       61,905  70,797 (72.6%)
    ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -127,7 +130,18 @@ top's ECO stage (flow/top/eco.tcl) on twelve threads, 24 passes; the final
 stage stopped in check_placement (nine overlaps, 15 cells off the rows),
 so the figures are from a scratch session on the ECO stage's database and
 its own extraction, and the worst path runs through one of the
-misplaced cells (top_28.rst).
+misplaced cells (top_28.rst). (27) the same database through the ECO stage of that commit; it was
+stopped with the working session in the router's second attempt, after
+DRT-1231 in pass 2 of the first, and left no result (top_30.rst). (28) the
+same database through the ECO stage of that commit on twelve threads,
+every signal wire taken off after the incremental global route and the
+layout routed again from the guides in 16 passes; figures from the final
+stage's report on its own extraction, whose hold at SS is -6.7 ps. (29)
+``signoff run`` on the final database of run 30 with the configuration of
+that commit; hold met at FF, -6.7 ps at SS and -1.0 ps at TT on one
+endpoint (top_30.rst). From run 26 on, the top's area is OpenROAD's design
+area, which counts the tiles and SRAMs with the standard cells (sign-off's
+cell area of run 30: 7,044 um2).
 
 2 Records
 =========
@@ -139,11 +153,13 @@ pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
 placement of runs 22 and 24, with the challenge unit's fence in the west
 margin and the taller stream strip under the sponge's fence; drawn by
 ``make top-image``), ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS)
-and ``scu_route.png`` (run 27, wires from the GDS of section 6 of its record).
+and ``scu_route.png`` (run 30, wires from its GDS).
 Run 25, the top from global routing to GDS and its first whole sign-off
 run, is recorded in ``top_25.rst``; run 26, the top from a changed
 floorplan to GDS and its sign-off run, in ``top_26.rst``; run 27, its
 routing with the control unit's lowest rows kept clearer, in
 ``top_27.rst``; run 28, the top's first ECO stage on run 27's routed
-database, which ended without a final database, in ``top_28.rst``. The figures of
+database, which ended without a final database, in ``top_28.rst``; runs 29
+and 30, the ECO stage run again, to GDS and a whole sign-off run in run 30,
+in ``top_30.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

@@ -9,19 +9,18 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 ![Routed tile, wires M2 to M6](runs/scu_tile_route.png)
 
-![Routed top, run 27, from its GDS](runs/scu_route.png)
+![Routed top, run 30, from its GDS](runs/scu_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7).
-The top has a GDS (run 27) that is not clean: its detailed routing was
-capped at eight passes and left 31 violations at the control unit's
-corner, and on its route stage's layout sign-off reads setup -55.8 ps at SS
-and hold -11.4 ps at FF. The last whole `signoff run` of the top (run 26)
-and the own checks on it are listed in Status. Run 28, the top's first
-ECO stage on run 27's routed database (runs/top_28.rst), mended timing on
-that database's parasitics but left 885 router violations and an illegal
-placement, so it has no GDS; the faults that caused it are mended in the
-flow, and that stage has not yet run again to its end.
+The top has a GDS (run 30, runs/top_30.rst) that is not clean: the ECO
+stage on run 27's routed database mended timing and routed the layout again
+to one router violation, and the whole `signoff run` of it reads setup
+-15.3 ps at SS on 5 endpoints, hold -6.7 ps at SS on one endpoint (met at
+FF), 8 LVS shorts from a tie cell that each tile shares between two output
+ports, slew, port skew and clock slew misses, and no drc marker beyond a
+stock block's. Its misses and the own checks on it are listed in
+Status.
 
 ## Targets and results
 
@@ -34,10 +33,10 @@ latest measured figure, with the run that measured it.
 | Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
 | core_clk, top, global route, SS | 1,000 ps | -24.1 ps, hold +6.2 ps at FF (run 26: +11.8 ps, hold +7.8 ps) | runs/top_27.rst run 27, 80ce803 |
-| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -55.8 ps (50 endpoints) in sign-off of run 27's route stage (run 26: -5.0 ps, 4 endpoints) | runs/top_27.rst, 80ce803 |
-| Hold, top, routed, FF | >= 0 | -11.4 ps (48 endpoints; run 26: -10.0 ps); the hold repair on the routed top is left out | runs/top_27.rst, 80ce803 |
-| core_clk skew across the levels | within 100 ps, routed | 175.9 ps at SS, 104.5 ps at FF (make check-skew); neighbour hops up to 38.0 ps at SS against 30 ps | runs/top_26.rst |
-| Top DRC | no class beyond a stock block's | 31 router violations left after eight passes (run 26: 1,557), LVS 14 shorts; sign-off drc on run 26: 118 markers in 8 rules, not run on run 27 | runs/top_27.rst, runs/top_26.rst |
+| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -15.3 ps (5 endpoints) in sign-off of run 30 (run 27: -55.8 ps, 50 endpoints) | runs/top_30.rst, 786d34c |
+| Hold, top, routed, FF | >= 0 | met at FF in sign-off of run 30; -6.7 ps at SS and -1.0 ps at TT on one endpoint; flat timing -6.2 ps at FF on that endpoint (run 27: -11.4 ps at FF) | runs/top_30.rst, 786d34c |
+| core_clk skew across the levels | within 100 ps, routed | 174.6 ps at SS, 130.8 ps at TT, 104.1 ps at FF on run 30 (make check-skew); neighbour hops up to 36.4 ps at SS against 30 ps | runs/top_30.rst |
+| Top DRC | no class beyond a stock block's | sign-off drc on run 30: none beyond a stock block's on 200 windows; 1 router violation; LVS 8 shorts (a tie cell shared by two tile outputs) | runs/top_30.rst |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
@@ -50,7 +49,7 @@ latest measured figure, with the run that measured it.
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
 | Tile IR drop | 0.8% (the tile's share of 3%) | 0.16% | runs/tile_6.rst |
 | Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_6.rst |
-| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, make check-pins-top on run 26 |
+| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, make check-pins-top on run 30 |
 
 ## Using the repository
 
@@ -189,6 +188,42 @@ Open:
   of most of the stuck violations (645 of 887 more than 1.5 um from any
   added cell, many between clock root nets and the supply rails on M1
   and M2) is not yet known.
+- Run 29 took the same database through the mended ECO stage; its router
+  stopped on DRT-1231 at the same pin in pass 2 once more and was cut
+  short in its second attempt. Run 30 (runs/top_30.rst) ran the same
+  edits, then took every signal wire off after the incremental global
+  route and routed the whole layout again from the guides, as the route
+  stage does: no DRT-1231, 21,567 violations after the first pass, 201
+  after the fourth and one from the eighth on (1 h 53 min on twelve
+  threads), an M4 spacing at the edge of the empty pocket's routing
+  obstruction. The final stage's report reads setup -15.3 ps at SS and
+  hold +1.8 ps at FF.
+- The whole `signoff run` of scu on run 30's layout (with --record) ended
+  SIGNOFF FAIL with 20 checks passed. drc and record failed only because
+  their pending rows had gone stale: drc found nothing beyond a stock
+  block's (run 26: 118 markers in 8 rules), and the run wrote scu's
+  figures to runs/signoff.csv; both rows are gone. Open, each with its row
+  in signoff/pending: setup -15.3 ps at SS (din_valid into the ingress
+  data gate's enables, and into the sponge's state), hold -6.7 ps at SS
+  on one endpoint from tile r0c0, slew on 82 pins at SS, port skew 60.4
+  ps at SS against 50, clock slew 64.4 ps at TT on one register, 8 LVS
+  shorts (each tile drives its constant feed_wr_data[31] and [63] from one
+  tie cell, which joins two top nets; synthesis maps each module's
+  constants to a single tie cell), the router's one violation, 3
+  registers whose proof was undecided, the tiles' scan inputs in the two
+  equivalence checks (the 'tool:' rows, refused again on run 30's layout
+  with u_tile_*/scan_in* listed under [[inserted]]), and control mutants.
+- Own checks on run 30: pin alignment, tile utilization, SLVT share and
+  channel widths pass; flat timing fails (setup -9.1 ps at SS, hold -6.2
+  ps at FF from tile r0c0 into the sequencer's end_sums; shift setup
+  +644.3 ps); core_clk skew across the levels fails (174.6 ps at SS,
+  130.8 at TT, 104.1 at FF, from column 0's second SRAM at 398.4 ps to
+  column 1's feeder tag_output register at 573.0 ps; three neighbour hops
+  at 32.2 to 36.4 ps against 30). The four-state reset simulation and the
+  scan shift simulation through all nine chains pass on both levels'
+  final netlists. runs/top_30.rst, section 7, gives what the skew needs:
+  the tree balanced again on extracted parasitics at every level, and the
+  SRAMs' early clock traded against hold cells at their inputs.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
