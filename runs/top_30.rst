@@ -185,8 +185,14 @@ databases of both levels):
   cell (``hilomap -singleton`` in flow/common/synth.tcl). At the top the
   two bits are separate nets that nothing else loads, so the tile's layout
   joins two top nets, in each of the eight tiles. Each output port needs
-  a driver of its own; that changes both levels' netlists and rebuilds
-  both from synthesis.
+  a driver of its own. The floorplan stage now gives every output
+  port after the first on a net a copy of its tie cell, or a buffer: on the
+  tile's synthesized netlist, in a scratch session, feed_wr_data[31], [63]
+  and scan_out[0] got a TIELO each and scan_out[1] kept the shared net,
+  from which the stitching moves it at placement. Dropping -singleton from
+  hilomap instead gave the top 1,012 more tie cells (39,642 cells), and
+  insbuf buffered 384 output ports of the tile. Both levels rebuild from
+  the floorplan stage; no layout has it yet.
 * core_clk skew across the levels. In flat timing of run 27's final
   layout at SS (a scratch table of the check's func session), the top's
   registers lay from 422 to 608 ps (late arrivals): the dout_data
