@@ -72,6 +72,7 @@ files the run used.
    29   scu       ECO          47301c4 (27)  n/r       n/r         n/r      n/a       n/r     n/r     n/r
    30   scu       ECO          786d34c (28)  -15.3     -41.6       +1.8     n/a       1       61,905  70,797 (72.6%)
    30   scu       sign-off     786d34c (29)  -15.3     -41.6       met      n/a       1       61,905  70,797 (72.6%)
+   8    scu_tile  sign-off     9f4c85c (30)  +18.5     0.0         +12.6    0         0       29,196  3,871 (62.7%)
    ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -139,9 +140,12 @@ layout routed again from the guides in 16 passes; figures from the final
 stage's report on its own extraction, whose hold at SS is -6.7 ps. (29)
 ``signoff run`` on the final database of run 30 with the configuration of
 that commit; hold met at FF, -6.7 ps at SS and -1.0 ps at TT on one
-endpoint (top_30.rst). From run 26 on, the top's area is OpenROAD's design
-area, which counts the tiles and SRAMs with the standard cells (sign-off's
-cell area of run 30: 7,044 um2).
+endpoint (top_30.rst). (30) the tile from the floorplan stage, which now
+gives every output port after the first on a net a driver of its own,
+with run tile 6's synthesized netlist; SIGNOFF PASS (tile_8.rst). From run
+26 on, the top's area is OpenROAD's design area, which counts the tiles
+and SRAMs with the standard cells (sign-off's cell area of run 30: 7,044
+um2).
 
 2 Records
 =========
@@ -152,7 +156,7 @@ such as ``tile_4.rst``. The top's placement runs are described together in
 pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
 placement of runs 22 and 24, with the challenge unit's fence in the west
 margin and the taller stream strip under the sponge's fence; drawn by
-``make top-image``), ``scu_tile_route.png`` (run 6, wires M2 to M6 from the GDS)
+``make top-image``), ``scu_tile_route.png`` (run tile 8, wires M2 to M6 from the GDS)
 and ``scu_route.png`` (run 30, wires from its GDS).
 Run 25, the top from global routing to GDS and its first whole sign-off
 run, is recorded in ``top_25.rst``; run 26, the top from a changed
@@ -161,5 +165,6 @@ routing with the control unit's lowest rows kept clearer, in
 ``top_27.rst``; run 28, the top's first ECO stage on run 27's routed
 database, which ended without a final database, in ``top_28.rst``; runs 29
 and 30, the ECO stage run again, to GDS and a whole sign-off run in run 30,
-in ``top_30.rst``. The figures of
+in ``top_30.rst``; run tile 8, the tile with a driver for each output
+port, in ``tile_8.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

@@ -192,7 +192,8 @@ databases of both levels):
   from which the stitching moves it at placement. Dropping -singleton from
   hilomap instead gave the top 1,012 more tie cells (39,642 cells), and
   insbuf buffered 384 output ports of the tile. Both levels rebuild from
-  the floorplan stage; no layout has it yet.
+  the floorplan stage; run tile 8 (tile_8.rst) has it, the top's layout
+  not yet.
 * core_clk skew across the levels. In flat timing of run 27's final
   layout at SS (a scratch table of the check's func session), the top's
   registers lay from 422 to 608 ps (late arrivals): the dout_data

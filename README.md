@@ -7,18 +7,21 @@ a Keccak-f[1600] transcript. It is built for ASAP7 at 1.0 GHz as eight
 identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 256x128 SRAMs, the sponge, the feeders, the streams and an AHB-Lite slave.
 
-![Routed tile, wires M2 to M6](runs/scu_tile_route.png)
+![Routed tile, run tile 8, wires M2 to M6](runs/scu_tile_route.png)
 
 ![Routed top, run 30, from its GDS](runs/scu_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
-(`SIGNOFF PASS scu_tile`, run tile 6; rebuilt identically as run tile 7).
+(`SIGNOFF PASS scu_tile`, run tile 8, with a driver for each output
+port; before it run tile 6, rebuilt identically as run tile 7). The top's
+layout of run 30 stands on the tile of run 6 and has not yet been built
+again on run 8's.
 The top has a GDS (run 30, runs/top_30.rst) that is not clean: the ECO
 stage on run 27's routed database mended timing and routed the layout again
 to one router violation, and the whole `signoff run` of it reads setup
 -15.3 ps at SS on 5 endpoints, hold -6.7 ps at SS on one endpoint (met at
-FF), 8 LVS shorts from a tie cell that each tile shares between two output
-ports, slew, port skew and clock slew misses, and no drc marker beyond a
+FF), 8 LVS shorts from a tie cell that each tile of run 6 shares between
+two output ports (run tile 8 gives each port its own), slew, port skew and clock slew misses, and no drc marker beyond a
 stock block's. Its misses and the own checks on it are listed in
 Status.
 
@@ -29,8 +32,8 @@ latest measured figure, with the run that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +0.18 ps | runs/tile_6.rst, 2603b0d |
-| Hold, tile, routed, FF | >= 0 | +6.2 ps | runs/tile_6.rst, 2603b0d |
+| core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +18.5 ps (run tile 6: +0.18 ps) | runs/tile_8.rst, 9f4c85c |
+| Hold, tile, routed, FF | >= 0 | +12.6 ps (run tile 6: +6.2 ps) | runs/tile_8.rst, 9f4c85c |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
 | core_clk, top, global route, SS | 1,000 ps | -24.1 ps, hold +6.2 ps at FF (run 26: +11.8 ps, hold +7.8 ps) | runs/top_27.rst run 27, 80ce803 |
 | core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -15.3 ps (5 endpoints) in sign-off of run 30 (run 27: -55.8 ps, 50 endpoints) | runs/top_30.rst, 786d34c |
@@ -42,13 +45,13 @@ latest measured figure, with the run that measured it.
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
 | Top size (synthesis) | about 18,000 cells, at most 36,000 | 38,640 cells, over the planned ceiling | runs/top.rst run 10 |
 | Coverage, both levels | 90% lines and branches | 100% and 100% | signoff --only coverage, 9d8f374 |
-| Tile mutants | 85% all, 70% control | 100%, 90% | runs/tile_6.rst |
+| Tile mutants | 85% all, 70% control | 100%, 90% | runs/tile_6.rst, and 30 of 30, 18 of 20 in run tile 8 |
 | Top mutants | 85% all, 70% control | 93.3%, 65%, control not met | make ci in a clean clone, 2fe0b45; survivors in runs/mutants_top.rst |
-| Tile utilization | 58% | 57.9% at the floorplan, 63.0% routed with tree and hold buffers | make check-floorplan and runs/tile_6.rst, 2603b0d |
+| Tile utilization | 58% | 57.9% at the floorplan, 62.7% routed with tree and hold buffers | make check-floorplan and runs/tile_8.rst, 9f4c85c |
 | SLVT share | <= 28% | 0% at both levels | runs/tile_6.rst |
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
 | Tile IR drop | 0.8% (the tile's share of 3%) | 0.16% | runs/tile_6.rst |
-| Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_6.rst |
+| Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_8.rst |
 | Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, make check-pins-top on run 30 |
 
 ## Using the repository
@@ -209,10 +212,18 @@ Open:
   ps at SS against 50, clock slew 64.4 ps at TT on one register, 8 LVS
   shorts (each tile drives its constant feed_wr_data[31] and [63] from one
   tie cell, which joins two top nets; synthesis maps each module's
-  constants to a single tie cell), the router's one violation, 3
+  constants to a single tie cell, and the floorplan stage now gives each
+  such port a driver of its own), the router's one violation, 3
   registers whose proof was undecided, the tiles' scan inputs in the two
   equivalence checks (the 'tool:' rows, refused again on run 30's layout
   with u_tile_*/scan_in* listed under [[inserted]]), and control mutants.
+- Run tile 8 (runs/tile_8.rst) rebuilt the tile from the floorplan stage
+  with that change: three tie cells more, detailed routing to 0
+  violations in eight passes, and `SIGNOFF PASS scu_tile` with setup
+  +18.5 ps at SS and hold +12.6 ps (run tile 6: +0.18 and +6.2 ps); its
+  figures are recorded in runs/signoff.csv. The top has not been built on
+  it yet: its views changed, so the top's stages from the floorplan on
+  run again.
 - Own checks on run 30: pin alignment, tile utilization, SLVT share and
   channel widths pass; flat timing fails (setup -9.1 ps at SS, hold -6.2
   ps at FF from tile r0c0 into the sequencer's end_sums; shift setup
