@@ -27,8 +27,8 @@ pass 0 and 902 after pass 1 (run 28: 6,379 and 936); its pass 2 stopped on
 ``[ERROR DRT-1231] Pin u_sequencer.cmd_chal\[19\]_reg/D does not have
 access point`` once more, the third run from this database to stop there,
 on a net that no edit had touched. route_on took that net's wires off and
-started a second attempt, which stood at 821 violations after its pass 0
-and 2,217 at a fifth of its pass 1 when the run was stopped with the
+started a second attempt, which was a fifth of the way through its pass
+0 (2,217 violations counted so far) when the run was stopped with the
 working session that had started it. Run 29 has no ECO database; its
 stage log was overwritten by run 30's.
 
@@ -195,26 +195,29 @@ databases of both levels):
   the floorplan stage; run tile 8 (tile_8.rst) has it, the top's layout
   not yet.
 * core_clk skew across the levels. In flat timing of run 27's final
-  layout at SS (a scratch table of the check's func session), the top's
-  registers lay from 422 to 608 ps (late arrivals): the dout_data
-  registers at 427 to 432 ps (mended since by the ECO stage's delay
-  cells), three leaves of the register tree (44 flops) at 434 to 457 ps,
-  which got no balance cells, and 394 flops over 560 ps: among them the
-  leaves behind column 1's read clock gate (593 to 603 ps, with two
-  balance cells ahead of the gate) and leaves 47, 52, 53, 54 and 56 of the
-  register tree (581 to 608 ps, two or three balance cells ahead of each;
-  on leaf 52's path four more stand ahead of its parent buffer). The tiles' flops lay at
-  432 to 507 ps and the SRAMs' clock pins at 422 to 494 ps. The tree was
+  layout at SS (a scratch table of the check's func session, late
+  arrivals), the top's registers lay from 422 to 608 ps, the tiles' flops
+  from 432 to 507 ps; the dout_data registers at 427 to 432 ps were the
+  early end (mended since by the ECO stage's delay cells). A scratch
+  OpenROAD session on run 27's route-stage database and parasitics gave
+  each clock leaf's mean at SS: three leaves of the register tree (44
+  flops) at 434 to 457 ps, which got no balance cells; 394 flops over 560
+  ps, among them the leaves behind column 1's read clock gate (593 to 603
+  ps, with two balance cells ahead of the gate) and leaves 47, 52, 53, 54
+  and 56 of the register tree (581 to 608 ps, two or three balance cells
+  ahead of each; on leaf 52's path four more stand ahead of its parent
+  buffer); and the SRAMs' clock pins at 422 to 494 ps. The tree was
   balanced on placement parasitics; on the routed layout the top's flops
-  come about 50 ps after the tiles' and the balance cells overshoot. In a
-  scratch session on run 27's route-stage database, remove_buffers of one
-  balance cell (clock_balance_232) took leaf 52's flops from 607.3 to
-  581.4 ps, and a BUFx4 inserted ahead of the tiles' trunk
-  (insert_buffer -load_pins) moved all eight tile clock pins 25.0 ps
-  later; both left the database consistent. The SRAMs' read paths have
-  440 to 700 ps of setup slack at SS, but their inputs' hold margin is
-  what the early SRAM clock buys: moving the SRAM clocks later needs hold
-  cells on their inputs. So the 100 ps bound needs the balance redone on
-  extracted parasitics at every level: the tiles' trunk later, balance
-  cells off the late leaves, the early leaves delayed, and the SRAM clock
-  advance traded against hold cells at their inputs.
+  come about 50 ps after the tiles' and some balance cells overshoot. In
+  the same scratch session, remove_buffers of one balance cell
+  (clock_balance_232) took leaf 52's flops from 607.3 to 581.4 ps, and a
+  BUFx4 inserted ahead of the tiles' trunk (insert_buffer -load_pins)
+  moved all eight tile clock pins 25.0 ps later; both ran without an
+  error and the timing followed. The SRAMs' paths have 440 to 700 ps of
+  setup slack at SS, so their early clock serves the hold of their
+  inputs, where the ECO stage's hold repair already worked (its last
+  endpoint was column 3's SRAM data pin); moving their clocks later would
+  take more hold cells there. So the 100 ps bound needs the balance
+  redone on extracted parasitics at every level: the tiles' trunk later,
+  balance cells off the late leaves, the early leaves delayed, and the
+  SRAM clock advance traded against hold cells at their inputs.
