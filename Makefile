@@ -29,9 +29,11 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Each stage depends on a list of its inputs' hashes, which is rewritten only
 # when a hash changes, so a touched file with the same content rebuilds nothing.
+# A stage's settings from a make file, if any ($(2)), join the list as a line.
 define record_inputs
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
+	$(if $(2),@echo 'settings: $(2)' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

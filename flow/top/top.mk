@@ -85,15 +85,18 @@ top-check-reports: $(TOP_OUT)/place.odb
 # Clock tree, routing and fill
 # ----------------------------------------------------------------------------
 # Routing runs on eight threads, since it starts when the tile is done.
-# Detailed routing and the ECO stage, which goes on routing, run on twelve,
+# Detailed routing and the ECO stage, which routes again, run on twelve,
 # since they are the longest stages and little else can run beside them.
-# Their thread counts are fixed, so that their results repeat. The route
-# stage's passes are capped: on six threads the first eight passes took 4.8
-# hours and still left 3,475 violations, falling by about a tenth a pass.
-# The cap ends the stage in bounded time. The top's ECO stage
-# (flow/top/eco.tcl, which sets its own pass cap) mends timing on the
-# routed database and sends the router on from it.
-TOP_ROUTE_PASSES    := 8
+# Their thread counts are fixed, so that their results repeat.
+# The route stage's layout serves only the ECO stage (flow/top/eco.tcl),
+# which extracts it, mends timing on those parasitics, takes every signal
+# wire off and routes the whole layout again from the guides, with its own
+# pass cap. Its router's first pass gives every net its wires; the later
+# passes only clear violations, which the ECO stage's router meets afresh.
+# In run 27 the route stage's eight passes took 2 h 11 min at twelve
+# threads (the first about half an hour) and left 31 violations, all
+# rerouted by the ECO stage. So the route stage stops after its first pass.
+TOP_ROUTE_PASSES    := 1
 TOP_ROUTE_ENV       := $(call top_env,8)
 TOP_ROUTE_OPENROAD  := $(call top_openroad,8)
 TOP_DETAIL_ENV      := $(call top_env,12)
@@ -113,7 +116,7 @@ $(TOP_OUT)/global_route.odb: $(TOP_OUT)/global_route.inputs
 	$(call run_logged,$(TOP_OUT)/logs/global_route.log,env $(TOP_ROUTE_ENV) $(TOP_ROUTE_OPENROAD) flow/common/global_route.tcl)
 
 $(TOP_OUT)/route.inputs: $(TOP_OUT)/global_route.odb FORCE
-	$(call record_inputs,$< flow/common/route.tcl $(TOP_COMMON))
+	$(call record_inputs,$< flow/common/route.tcl $(TOP_COMMON),ROUTE_PASSES=$(TOP_ROUTE_PASSES))
 
 $(TOP_OUT)/route.odb: $(TOP_OUT)/route.inputs
 	$(call run_logged,$(TOP_OUT)/logs/route.log,env $(TOP_DETAIL_ENV) ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(TOP_DETAIL_OPENROAD) flow/common/route.tcl)
