@@ -13,7 +13,8 @@
 #  - the output registers' clock: delay cells between the output clock
 #    gate and its subtree, until its registers' mean arrival at SS lies
 #    within half a cell of the mean of every core_clk register;
-#  - slew and capacitance (repair_design), then setup with a small margin,
+#  - slew and capacitance (repair_design, with margins, the scan enable's
+#    tree included), then setup with a small margin,
 #    then hold at FF with a margin, keeping off the input ports' nets;
 #  - then only new and resized cells are legalized (every other cell is
 #    locked), and the placement is checked;
@@ -243,7 +244,17 @@ foreach net_name $eco_port_clock_nets {
 puts "Clock delay cells ahead of the port registers' subtrees: $clock_cells"
 eco_summary "Clock delay cells"
 
-repair_design
+# Slew and capacitance get a margin, and the scan enable's tree is freed
+# from its case analysis for this repair, as in the global route stage.
+# Run 30's sign-off read 82 pins over the 320 ps slew limit at SS after the
+# reroute (worst 399 ps), and at TT and FF 27 and 29, the worst of them the
+# sponge's squeeze_data scan enables (347 and 365 ps), a tree that a repair
+# under the functional mode's case analysis passes by.
+set eco_slew_margin_pct 10
+set eco_cap_margin_pct  10
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+set_case_analysis 0 [get_ports $scan_enable_port]
 eco_summary "Slew repair"
 repair_timing -setup -setup_margin $eco_setup_margin_ps
 eco_summary "Setup repair"
