@@ -267,6 +267,9 @@ include flow/top/top.mk
 # Every level is built to GDS and signed off whole, the tile first since the
 # top's run requires the tile's. The project's own checks follow. Each step
 # runs even when an earlier one fails, and make reports every failure.
+# SIGNOFF_ARGS go to each signoff run, such as --record, which writes the
+# figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 include flow/checks/checks.mk
 include tests/sim/sim.mk
 
@@ -287,10 +290,10 @@ signoff:
 	echo "signoff: both levels run, own checks passed"
 
 signoff-tile: tile-gds tile-views
-	$(SIGNOFF) run -j $(THREADS) signoff/scu_tile.toml
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_ARGS) signoff/scu_tile.toml
 
 signoff-top: top-gds
-	$(SIGNOFF) run -j $(THREADS) signoff/scu.toml
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_ARGS) signoff/scu.toml
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -77,7 +77,8 @@ top, and then the project's own checks: the floorplan check, flat timing
 across the hierarchy and core_clk skew in OpenSTA, tile utilization, SLVT
 share and channel widths, top-level pin alignment, the four-state reset
 simulation and the scan shift simulation, each with its bad inputs. It takes
-hours and runs outside CI. `make handoff` collects GDS, LEF, Liberty,
+hours and runs outside CI; `make signoff SIGNOFF_ARGS=--record` also
+writes each level's figures to runs/signoff.csv. `make handoff` collects GDS, LEF, Liberty,
 netlists, SPEF and constraints of both levels in `build/handoff`.
 
 Other targets: `make tile-gds`, `make tile-views`, `make top-place`,
