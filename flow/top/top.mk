@@ -95,7 +95,9 @@ top-check-reports: $(TOP_OUT)/place.odb
 # passes only clear violations, which the ECO stage's router meets afresh.
 # In run 27 the route stage's eight passes took 2 h 11 min at twelve
 # threads (the first about half an hour) and left 31 violations, all
-# rerouted by the ECO stage. So the route stage stops after its first pass.
+# rerouted by the ECO stage. So the route stage stops early. ROUTE_PASSES
+# is the router's last pass, counted from 0 (run 27's 8 made nine passes),
+# so 1 stops it after its second pass.
 TOP_ROUTE_PASSES    := 1
 TOP_ROUTE_ENV       := $(call top_env,8)
 TOP_ROUTE_OPENROAD  := $(call top_openroad,8)
