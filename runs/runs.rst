@@ -73,6 +73,10 @@ files the run used.
    30   scu       ECO          786d34c (28)  -15.3     -41.6       +1.8     n/a       1       61,905  70,797 (72.6%)
    30   scu       sign-off     786d34c (29)  -15.3     -41.6       met      n/a       1       61,905  70,797 (72.6%)
    8    scu_tile  sign-off     9f4c85c (30)  +18.5     0.0         +12.6    0         0       29,196  3,871 (62.7%)
+   31   scu       tree         e847e7c       +9.6      0.0         +8.8     n/a       n/a     59,990  70,631 (72.4%)
+   31   scu       glob. route  e847e7c       -31.5     -81.4       +9.7     0         n/a     n/r     n/r
+   31   scu       det. route   e847e7c (31)  -124.8    -4,428.2    -21.9    n/a       5,586   n/r     n/r
+   31   scu       ECO          e847e7c (32)  -437.8    -100,510.0  -6.0     n/a       3       n/r     n/r
    ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -145,7 +149,11 @@ gives every output port after the first on a net a driver of its own,
 with run tile 6's synthesized netlist; SIGNOFF PASS (tile_8.rst). From run
 26 on, the top's area is OpenROAD's design area, which counts the tiles
 and SRAMs with the standard cells (sign-off's cell area of run 30: 7,044
-um2).
+um2). (31) the route stage's two passes
+(ROUTE_PASSES 1), figures on the ECO stage's extraction of it with
+din_valid's hold cell out. (32) the ECO stage with 10% slew margins; the
+final report's figures; its repair's wire buffers moved off macros to
+their edges made the setup miss (top_31.rst).
 
 2 Records
 =========

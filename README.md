@@ -236,6 +236,17 @@ Open:
   final netlists. runs/top_30.rst, section 7, gives what the skew needs:
   the tree balanced again on extracted parasitics at every level, and the
   SRAMs' early clock traded against hold cells at their inputs.
+- Run 31 (runs/top_31.rst) rebuilt the top from synthesis on run tile 8,
+  with a two-pass route stage and the ECO stage's slew repair at 10%
+  margins. LVS lost run 30's 8 tile shorts (2 shorts remain, at the
+  router's 3 violations). Timing regressed to setup -437.8 ps at SS: the
+  ECO stage's wire buffers, moved from over the macros to their edges,
+  drive long wires again; slew fails on 355 pins. Only lvs, slack, clocks,
+  electrical and routing were signed off on it (SIGNOFF PARTIAL), and
+  runs/signoff.csv keeps run 30's figures. Section 7 of that record sets
+  out why core_clk skew stays near 200 ps (the tree is balanced on
+  placement parasitics, which miss the clock gates' nets by up to 83 ps)
+  and what the next runs change.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
