@@ -93,7 +93,7 @@ hold +1.8 ps at FF and -6.7 ps at SS.
    :width: 600
 
 The routed top from this run's GDS (wires M2 to M7; ``make
-top-picture-route``).
+top-picture-route``); runs/scu_route.png now holds run 31's picture.
 
 5 Sign-off
 ==========

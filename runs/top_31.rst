@@ -102,6 +102,12 @@ the die's south edge near x = 87 um, below the result's dout_data
 registers: shorts on M2 and M4 and an M3 spacing. Final stage and GDS
 made.
 
+.. image:: scu_route.png
+   :width: 600
+
+The routed top from this run's GDS (wires M2 to M7; ``make
+top-picture-route``), which replaces run 30's picture in runs/.
+
 The final stage's report, on its own extraction: setup -437.8 ps at SS
 (TNS -100,510 ps), hold -6.0 ps at FF and +4.6 ps at SS. This is a
 regression from run 30 (-15.3 ps). The worst path (u_sequencer.low_set_reg
@@ -132,7 +138,12 @@ parasitics and GDS ended SIGNOFF PARTIAL, all five groups open:
   sum_o_g0[26] into end_sums[0][26]).
 * electrical: slew on 355 pins at SS, 227 at TT, 237 at FF (worst 1.398 ns
   at place6129/A, the path above).
-* clocks and routing: open as in run 30 (routing: the 3 violations).
+* clocks: port skew 75.7 ps at SS (306 of 669 port registers over; the
+  ingress beat_data[212] register at 418.0 ps against a mean of 493.7 ps),
+  68.0 ps at TT and 63.0 ps at FF against 50 ps (run 30: 60.4 ps at SS, 9
+  registers); clock slew 76.9 ps at TT at 14 clock pins (run 30: 64.4 ps at
+  one).
+* routing: the router's 3 violations (section 4).
 * Not run: every other group, drc and record among them. runs/signoff.csv
   still holds run 30's figures for scu.
 

@@ -9,7 +9,7 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 ![Routed tile, run tile 8, wires M2 to M6](runs/scu_tile_route.png)
 
-![Routed top, run 30, from its GDS](runs/scu_route.png)
+![Routed top, run 31, from its GDS](runs/scu_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 8, with a driver for each output
@@ -222,9 +222,8 @@ Open:
   with that change: three tie cells more, detailed routing to 0
   violations in eight passes, and `SIGNOFF PASS scu_tile` with setup
   +18.5 ps at SS and hold +12.6 ps (run tile 6: +0.18 and +6.2 ps); its
-  figures are recorded in runs/signoff.csv. The top has not been built on
-  it yet: its views changed, so the top's stages from the floorplan on
-  run again.
+  figures are recorded in runs/signoff.csv. Run 31 (below) built the top
+  on it.
 - Own checks on run 30: pin alignment, tile utilization, SLVT share and
   channel widths pass; flat timing fails (setup -9.1 ps at SS, hold -6.2
   ps at FF from tile r0c0 into the sequencer's end_sums; shift setup
