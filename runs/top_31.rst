@@ -95,9 +95,9 @@ From the stage's log, on the route stage's extracted parasitics:
 * 1,348 nets changed by the edits, guided again by the incremental global
   route; then the wires of all 51,098 routed signal nets came off.
 
-Detailed routing from the guides, 17 passes (0 to 16): 24,208 violations
-after pass 0, 4,777, 3,997, 629, then 208, 166, 147, 143, 113, 36, 26, 26,
-and 3 after the last (run 30: 1 after its eighth report). The three lie at
+Detailed routing from the guides, 17 passes (0 to 16): 24,208, 4,777,
+3,997, 629, 208, 166, 147, 143, 143, 142, 120, 113, 36, 26, 26, 26 and 3
+violations after each (run 30: 1 after its eighth report). The three lie at
 the die's south edge near x = 87 um, below the result's dout_data
 registers: shorts on M2 and M4 and an M3 spacing. Final stage and GDS
 made.
@@ -115,10 +115,12 @@ to column 2's feeder sram_addr registers) passes the wire buffer
 wire12779 (BUFx2) driving 74 fF with a 458 ps slew, and place6129 behind
 it takes 741 ps. The ECO stage's repair_design with margins put 198
 buffers in (run 30: 86), and its legalization moved 169 new cells from
-over a macro to the macro's nearest edge (run 30: 18), up to 36.9 um: a
-wire buffer placed over a macro to split a long wire then drives most of
-that wire again from the macro's edge. The next ECO stage must keep its
-wire buffers off the macros before the repair (or re-buffer the moved
+over a macro to the macro's nearest edge (run 30: 18), up to 36.9 um; the
+stage's log names only the ten largest moves (wire buffers among them,
+not wire12779). The likely cause, not yet traced cell by cell: a wire
+buffer placed over a macro to split a long wire then drives most of that
+wire again from the macro's edge. The next ECO stage should keep its
+wire buffers off the macros during the repair (or re-buffer the moved
 ones), rather than move them afterwards.
 
 5 Sign-off

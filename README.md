@@ -238,9 +238,10 @@ Open:
 - Run 31 (runs/top_31.rst) rebuilt the top from synthesis on run tile 8,
   with a two-pass route stage and the ECO stage's slew repair at 10%
   margins. LVS lost run 30's 8 tile shorts (2 shorts remain, at the
-  router's 3 violations). Timing regressed to setup -437.8 ps at SS: the
-  ECO stage's wire buffers, moved from over the macros to their edges,
-  drive long wires again; slew fails on 355 pins. Only lvs, slack, clocks,
+  router's 3 violations). Timing regressed to setup -437.8 ps at SS
+  through a wire buffer driving 74 fF; the likely cause, not yet traced
+  cell by cell, is the ECO stage's wire buffers moved from over the
+  macros to their edges; slew fails on 355 pins. Only lvs, slack, clocks,
   electrical and routing were signed off on it (SIGNOFF PARTIAL), and
   runs/signoff.csv keeps run 30's figures. Section 7 of that record sets
   out why core_clk skew stays near 200 ps (the tree is balanced on
