@@ -10,7 +10,7 @@
 # the routed database, in this order:
 #  - the hold cells between the input ports named below and their input
 #    buffers come out;
-#  - the output registers' clock: delay cells between the output clock
+#  - the port registers' clock: delay cells between a port register clock
 #    gate and its subtree, until its registers' mean arrival at SS lies
 #    within half a cell of the mean of every core_clk register;
 #  - slew and capacitance (repair_design, with margins, the scan enable's
@@ -18,6 +18,8 @@
 #    then hold at FF with a margin, keeping off the input ports' nets;
 #  - then only new and resized cells are legalized (every other cell is
 #    locked), and the placement is checked;
+#  - then a second round of the repairs and the legalization, on the
+#    estimates of the nets whose cells the first round placed;
 #  - the global router guides the nets whose pins, cells or places changed
 #    (the other nets keep the route stage's guides), every signal wire
 #    comes off, and the detailed router routes the whole layout from the
@@ -25,8 +27,8 @@
 #    access point (DRT-1231), the wires of that pin's net come off and it
 #    starts again (route_on in flow/common/reroute.tcl).
 # Timing here is read on the route stage's extracted parasitics; a net
-# that an edit changes keeps them, or has none if new, until the final
-# stage extracts the rerouted layout.
+# that an edit makes or changes is estimated from placement until the
+# final stage extracts the rerouted layout.
 
 source flow/common/load.tcl
 source flow/common/report.tcl
@@ -35,15 +37,24 @@ source flow/common/reroute.tcl
 # Clock gate outputs whose subtrees hold only port registers that the tree
 # clocks early: the result's output gate (run 27: its 129 registers at
 # 427 to 432 ps at SS on the route stage's parasitics, against a mean of
-# 523 ps over the 7,945 core_clk register pins)
-set eco_port_clock_nets {u_egress.output_clk}
+# 523 ps over the 7,945 core_clk register pins), and two of the three
+# copies of the ingress data gate, whose 341 beat_data registers sign-off
+# read at 418 to 456 ps at SS in run 31, against a mean of 493.7 ps over
+# the 669 port registers and a port skew limit of 50 ps (the first copy's
+# 171 registers at 501 to 533 ps)
+set eco_port_clock_nets {u_egress.output_clk u_ingress.u_data_gate.u_icg_copy1_gclk
+                         u_ingress.u_data_gate.u_icg_copy2_gclk}
 set eco_clock_delay_cell BUFx2
-set eco_setup_margin_ps  5
+# Run 31's repairs met setup at SS with 5.8 ps and hold at FF with 5.0 ps
+# on this stage's parasitics; sign-off then read hold at FF -5.4 ps, and
+# setup -437.8 ps through the new nets that this stage did not estimate
+# then. Both margins are 10 ps.
+set eco_setup_margin_ps  10
 # On run 27's route stage, sign-off read hold at FF 2.8 ps better than
 # this stage's parasitics (-11.4 against -14.2 ps). With the tree's margin
 # of 12 ps, 2,006 endpoints would take 2,050 hold buffers; with 5 ps,
 # about 250 endpoints are below it.
-set eco_hold_margin_ps   5
+set eco_hold_margin_ps   10
 # Input ports whose hold cells, between the port and its input buffer, are
 # taken out. Such cells delay every load of the port, those with setup to
 # spare and those without. Global routing's hold repair put two on
@@ -117,6 +128,17 @@ foreach port $eco_port_hold_chains {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
+# The resizer estimates from placement the parasitics of each net that an
+# edit makes or changes, and every other net keeps the route stage's
+# extraction: the estimates are made first and the extraction is read over
+# them. Without the estimates the repairs saw each new net as bare pins
+# (EST-0027): in run 31 the slew repair put the wire buffer wire12779, a
+# BUFx2, on a net of 94 um that carried 74 fF once routed, and the setup
+# repair read +5.8 ps at SS where sign-off read -437.8 ps through it. In a
+# scratch session on run 31's route stage, setup at SS read -124.8 ps on
+# the extraction with and without the estimates beneath it, and the same
+# slew repair then put a BUFx12f on that net, estimated at 16.4 fF.
+estimate_parasitics -placement
 read_spef $build_dir/route.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -134,16 +156,21 @@ proc eco_summary {step} {
 eco_summary "Route stage, with din_valid's hold cells out"
 
 # ----------------------------------------------------------------------------
-# Edits; every placed cell is locked, so that only new and resized cells
-# move. The master of each locked cell is kept, to find the resized ones.
+# Edits, in two rounds. In each, every placed cell is locked, so that only
+# new and resized cells move; the master of each locked cell is kept, to
+# find the resized ones.
 # ----------------------------------------------------------------------------
-set masters [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+proc lock_placed_cells {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
   }
+  return $masters
 }
+set masters [lock_placed_cells]
 apply_route_adjustments
 global_route -start_incremental
 
@@ -252,39 +279,52 @@ eco_summary "Clock delay cells"
 # under the functional mode's case analysis passes by.
 set eco_slew_margin_pct 10
 set eco_cap_margin_pct  10
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
-set_case_analysis 0 [get_ports $scan_enable_port]
-eco_summary "Slew repair"
-repair_timing -setup -setup_margin $eco_setup_margin_ps
-eco_summary "Setup repair"
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
+proc repair_round {round} {
+  global block scan_enable_port eco_slew_margin_pct eco_cap_margin_pct
+  global eco_setup_margin_ps eco_hold_margin_ps
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  eco_summary "Round $round, slew repair"
+  repair_timing -setup -setup_margin $eco_setup_margin_ps
+  eco_summary "Round $round, setup repair"
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
   }
+  repair_timing -hold -hold_margin $eco_hold_margin_ps
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
+  eco_summary "Round $round, hold repair"
 }
-repair_timing -hold -hold_margin $eco_hold_margin_ps
-foreach net $port_nets {
-  $net setDoNotTouch 0
-}
-eco_summary "Hold repair"
 
-# A cell that the repair resized keeps its place but not its width, so it
-# is unlocked for the legalizer to place; locked, it overlapped its
-# neighbours (nine overlaps in run 28's first ECO stage, which left 885
-# router violations that no pass could mend).
-set resized 0
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
-    $inst setPlacementStatus PLACED
-    incr resized
+# Total distance (dbu) from a point to the other pins of an instance's
+# signal nets
+proc star_length {inst x y} {
+  set length 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      set bounds [[$other getInst] getBBox]
+      set length [expr {$length + abs(([$bounds xMin] + [$bounds xMax]) / 2 - $x) +
+                        abs(([$bounds yMin] + [$bounds yMax]) / 2 - $y)}]
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found px py
+      if {$found} {
+        set length [expr {$length + abs($px - $x) + abs($py - $y)}]
+      }
+    }
   }
+  return $length
 }
-puts "Resized cells unlocked for legalization: $resized"
 
 # Legalization of the new cells where the repair put them. The level's
 # legalize_cells would first join each new buffer to the region of the
@@ -292,123 +332,209 @@ puts "Resized cells unlocked for legalization: $resized"
 # moved 53 of the new cells more than 20 um (a wire buffer from the strip
 # to the control unit's region 240 um), and it takes a new buffer that
 # stands inside a region only where global routing's results are in the
-# session, which they are not here. So a new cell that stands inside a region joins that region's
-# group, new cells on macros, in the keep-out or in another unit's fence
-# move just clear of them (below and evict_misplaced_cells in hooks.tcl),
-# and the legalizer places them with the resized cells.
-set region_boxes {}
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
-}
-set joined 0
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  dict set placed [$inst getName] [$inst getLocation]
-  if {[$inst getGroup] ne "NULL"} continue
-  set bounds [$inst getBBox]
-  set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
-  set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
-  foreach box $region_boxes {
-    lassign $box x0 y0 x1 y1 group
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      $group addInst $inst
-      incr joined
+# session, which they are not here. So a new cell that stands inside a
+# region joins that region's group, new cells on macros, in the keep-out
+# or in another unit's fence move just clear of them (below and
+# evict_misplaced_cells in hooks.tcl), and the legalizer places them with
+# the resized cells.
+proc legalize_round {round masters} {
+  global block max_displacement_um
+  # A cell that the repair resized keeps its place but not its width, so it
+  # is unlocked for the legalizer to place; locked, it overlapped its
+  # neighbours (nine overlaps in run 28's first ECO stage, which left 885
+  # router violations that no pass could mend).
+  set resized 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
+  }
+  puts "Round $round, resized cells unlocked for legalization: $resized"
+
+  set region_boxes {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+  }
+  set joined 0
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set placed [$inst getName] [$inst getLocation]
+    if {[$inst getGroup] ne "NULL"} continue
+    set bounds [$inst getBBox]
+    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    foreach box $region_boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "Round $round, new cells joined to the region they stand in: $joined"
+
+  # A new cell on a macro moves just clear of one of the macro's edges, the
+  # one from which its nets' other pins lie nearest in sum, and joins the
+  # region it then stands in, if any. evict_misplaced_cells would take it to
+  # the side nearest to the centre of those pins that no other unit's
+  # region covers: a hold cell that the repair put on tile r0c0's west edge
+  # went 83 um east across the tile, past the challenge unit's region beside
+  # it. Run 31 took each to the macro's nearest edge instead, which moved
+  # 169 new cells up to 36.9 um and left wire buffers driving the wire that
+  # they had split.
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set gap  [ord::microns_to_dbu 0.5]
+  set off_macros 0
+  foreach name [dict keys $placed] {
+    set inst [$block findInst $name]
+    if {[dict exists $masters $name]} continue
+    set bounds [$inst getBBox]
+    set width  [expr {[$bounds xMax] - [$bounds xMin]}]
+    set height [expr {[$bounds yMax] - [$bounds yMin]}]
+    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set sides {}
+      foreach {new_x new_y} [list \
+          [expr {$x0 - $width - $gap}] [$bounds yMin] \
+          [expr {$x1 + $gap}] [$bounds yMin] \
+          [$bounds xMin] [expr {$y0 - $height - $gap}] \
+          [$bounds xMin] [expr {$y1 + $gap}]] {
+        if {$new_x < [$core xMin] || $new_y < [$core yMin] ||
+            $new_x + $width > [$core xMax] || $new_y + $height > [$core yMax]} continue
+        set length [star_length $inst [expr {$new_x + $width / 2}] [expr {$new_y + $height / 2}]]
+        lappend sides [list $length $new_x $new_y]
+      }
+      if {![llength $sides]} break
+      lassign [lindex [lsort -real -index 0 $sides] 0] length new_x new_y
+      $inst setLocation $new_x $new_y
+      incr off_macros
+      if {[$inst getGroup] eq "NULL"} {
+        set centre_x [expr {$new_x + $width / 2}]
+        set centre_y [expr {$new_y + $height / 2}]
+        foreach region $region_boxes {
+          lassign $region rx0 ry0 rx1 ry1 group
+          if {$centre_x > $rx0 && $centre_x < $rx1 && $centre_y > $ry0 && $centre_y < $ry1} {
+            $group addInst $inst
+            break
+          }
+        }
+      }
       break
     }
   }
-}
-puts "New cells joined to the region they stand in: $joined"
+  puts "Round $round, new cells moved just clear of a macro's edge: $off_macros"
+  puts "Round $round, cells moved clear of macros, keep-out and fences: [evict_misplaced_cells]"
 
-# A new cell on a macro moves just clear of its nearest edge, and joins the
-# region it then stands in, if any. evict_misplaced_cells would take it to
-# the side nearest to its nets' other pins that no other unit's region
-# covers: a hold cell that the repair put on tile r0c0's west edge went 83
-# um east across the tile, past the challenge unit's region beside it.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set core [$block getCoreArea]
-set gap  [ord::microns_to_dbu 0.5]
-set off_macros 0
-foreach name [dict keys $placed] {
-  set inst [$block findInst $name]
-  if {[dict exists $masters $name]} continue
-  set bounds [$inst getBBox]
-  set width  [expr {[$bounds xMax] - [$bounds xMin]}]
-  set height [expr {[$bounds yMax] - [$bounds yMin]}]
-  set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
-  set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
-  foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-    set sides {}
-    foreach {new_x new_y} [list \
-        [expr {$x0 - $width - $gap}] [$bounds yMin] \
-        [expr {$x1 + $gap}] [$bounds yMin] \
-        [$bounds xMin] [expr {$y0 - $height - $gap}] \
-        [$bounds xMin] [expr {$y1 + $gap}]] {
-      if {$new_x < [$core xMin] || $new_y < [$core yMin] ||
-          $new_x + $width > [$core xMax] || $new_y + $height > [$core yMax]} continue
-      lappend sides [list [expr {abs($new_x - [$bounds xMin]) + abs($new_y - [$bounds yMin])}] $new_x $new_y]
+  # The locked cells leave their units' groups while the legalizer runs,
+  # and join them again after it. With them in, the legalizer tried to place
+  # a locked register of the sponge (DPL-0017 on u_sponge.state[1424]_reg,
+  # which no repair had touched) and failed, in run 32's first ECO stage,
+  # even with every resized cell given its former master back. Unlocking
+  # every cell instead let it move 14,344 cells, 5,181 of them more than
+  # 10 um, and setup at SS fell from +4.2 to -175.1 ps.
+  set places [dict create]
+  set members {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED LOCKED}} {
+      dict set places [$inst getName] [$inst getLocation]
     }
-    if {![llength $sides]} break
-    lassign [lindex [lsort -real -index 0 $sides] 0] distance new_x new_y
-    $inst setLocation $new_x $new_y
-    incr off_macros
-    if {[$inst getGroup] eq "NULL"} {
-      set centre_x [expr {$new_x + $width / 2}]
-      set centre_y [expr {$new_y + $height / 2}]
-      foreach region $region_boxes {
-        lassign $region rx0 ry0 rx1 ry1 group
-        if {$centre_x > $rx0 && $centre_x < $rx1 && $centre_y > $ry0 && $centre_y < $ry1} {
-          $group addInst $inst
-          break
-        }
+    if {$status eq "LOCKED" && [$inst getGroup] ne "NULL"} {
+      lappend members [list $inst [$inst getGroup]]
+      [$inst getGroup] removeInst $inst
+    }
+  }
+  set failed [catch {detailed_placement -max_displacement $max_displacement_um} message]
+  foreach member $members {
+    lassign $member inst group
+    $group addInst $inst
+  }
+  if {$failed} {
+    error "eco: round $round's legalization failed ($message)"
+  }
+  set moves {}
+  dict for {name location} $places {
+    lassign $location x0 y0
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    lappend moves [list $distance $name]
+    # The estimates of a net follow its cells only when a pin of the net is
+    # connected anew, not when a cell moves, so each signal net of a cell
+    # that the legalization or the moves above took more than 2 um is
+    # connected again, which makes the resizer estimate it afresh. Clock
+    # nets keep their extraction: placement estimates missed the gated
+    # subtrees' arrivals by -53 to +83 ps on run 31.
+    if {$distance > 2.0} {
+      set kept_inst [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
+            [[$iterm getMTerm] getName] eq "CLK"} continue
+        set kept_net [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $net setDoNotTouch $kept_net
       }
+      $inst setDoNotTouch $kept_inst
     }
-    break
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set moved 0
+  set far 0
+  foreach move $moves {
+    if {[lindex $move 0] > 0.0} {
+      incr moved
+    }
+    if {[lindex $move 0] > 10.0} {
+      incr far
+    }
+  }
+  puts [format "Round %d, cells legalized: %d new or resized, %d cells moved, %d of them more than 10 um" \
+    $round [dict size $placed] $moved $far]
+  foreach move [lrange $moves 0 9] {
+    puts [format "cell moved %.1f um: %s" {*}$move]
+  }
+  foreach name [dict keys $masters] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # An illegal placement stops the stage here, before the hours of routing
+  if {[catch {check_placement -verbose} message]} {
+    error "eco: the legalized placement fails its check ($message)"
   }
 }
-puts "New cells moved just clear of a macro's nearest edge: $off_macros"
-puts "Cells moved clear of macros, keep-out and fences: [evict_misplaced_cells]"
 
-if {[catch {detailed_placement -max_displacement $max_displacement_um} message]} {
-  puts "Legalization within $max_displacement_um um failed ($message); retried within 200 um"
-  detailed_placement -max_displacement {200 100}
-}
-set moves {}
-dict for {name location} $placed {
-  lassign $location x0 y0
-  lassign [[$block findInst $name] getLocation] x1 y1
-  lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] $name]
-}
-set moves [lsort -real -decreasing -index 0 $moves]
-set far 0
-foreach move $moves {
-  if {[lindex $move 0] > 10.0} {
-    incr far
-  }
-}
-puts [format "Cells legalized: %d, %d of them moved more than 10 um" [llength $moves] $far]
-foreach move [lrange $moves 0 9] {
-  puts [format "cell moved %.1f um: %s" {*}$move]
-}
-foreach name [dict keys $masters] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-# An illegal placement stops the stage here, before the hour of routing
-if {[catch {check_placement -verbose} message]} {
-  error "eco: the legalized placement fails its check ($message)"
-}
+# The first round repairs where the route stage left the layout. The second
+# repairs what the first round's placement did: the nets of the cells that
+# it legalized or moved off macros, now estimated where they stand.
+repair_round 1
+legalize_round 1 $masters
+eco_summary "Round 1, legalized"
+set masters [lock_placed_cells]
+repair_round 2
+legalize_round 2 $masters
+eco_summary "Round 2, legalized"
 report_corner_summary eco_edits
 
 # ----------------------------------------------------------------------------
