@@ -126,7 +126,7 @@ $(BUILD)/$(2)/place.odb: $(BUILD)/$(2)/place.inputs
 	$$(call run_logged,$$($(1)_OUT)/logs/place.log,env $$($(1)_ENV) $(OPENROAD) flow/common/place.tcl)
 
 $(BUILD)/$(2)/cts.inputs: $(BUILD)/$(2)/place.odb FORCE
-	$$(call record_inputs,$$< $(CTS_SCRIPTS) $$($(1)_SDC) $$($(1)_SET))
+	$$(call record_inputs,$$< $(CTS_SCRIPTS) $(wildcard $(3)/clock_tree.tcl) $$($(1)_SDC) $$($(1)_SET))
 
 $(BUILD)/$(2)/cts.odb: $(BUILD)/$(2)/cts.inputs
 	$$(call run_logged,$$($(1)_OUT)/logs/cts.log,env $$($(1)_ENV) $(OPENROAD) flow/common/cts.tcl)
