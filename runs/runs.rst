@@ -77,6 +77,8 @@ files the run used.
    31   scu       glob. route  e847e7c       -31.5     -81.4       +9.7     0         n/a     n/r     n/r
    31   scu       det. route   e847e7c (31)  -124.8    -4,428.2    -21.9    n/a       5,586   n/r     n/r
    31   scu       ECO          e847e7c (32)  -437.8    -100,510.0  -6.0     n/a       3       n/r     n/r
+   9    scu_tile  sign-off     9a62658 (33)  +1.1      0.0         +12.4    0         0       29,208  3,872 (63.2%)
+   32   scu       ECO          a9fa082 (34)  n/r       n/r         n/r      n/a       2       n/r     n/r
    ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -153,7 +155,14 @@ um2). (31) the route stage's two passes
 (ROUTE_PASSES 1), figures on the ECO stage's extraction of it with
 din_valid's hold cell out. (32) the ECO stage with 10% slew margins; the
 final report's figures; its repair's wire buffers moved off macros to
-their edges made the setup miss (top_31.rst).
+their edges made the setup miss (top_31.rst); a later trace put it on
+the repair's unestimated new nets instead (top_32.rst). (33) the tile from
+run tile 8's placement with the clock tree step that clocks sum_o_valid
+with its data registers, built at three threads where make's default is
+eight; SIGNOFF PASS (tile_9.rst); the top is not built on it. (34) run
+31's route stage through the ECO stage of that commit: the violations
+after its 17th router pass; the stage stopped before it wrote its
+database, because its script was edited while it ran (top_32.rst).
 
 2 Records
 =========
@@ -165,7 +174,7 @@ pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
 placement of runs 22 and 24, with the challenge unit's fence in the west
 margin and the taller stream strip under the sponge's fence; drawn by
 ``make top-image``), ``scu_tile_route.png`` (run tile 8, wires M2 to M6 from the GDS)
-and ``scu_route.png`` (run 30, wires from its GDS).
+and ``scu_route.png`` (run 31, wires from its GDS).
 Run 25, the top from global routing to GDS and its first whole sign-off
 run, is recorded in ``top_25.rst``; run 26, the top from a changed
 floorplan to GDS and its sign-off run, in ``top_26.rst``; run 27, its
@@ -174,5 +183,8 @@ routing with the control unit's lowest rows kept clearer, in
 database, which ended without a final database, in ``top_28.rst``; runs 29
 and 30, the ECO stage run again, to GDS and a whole sign-off run in run 30,
 in ``top_30.rst``; run tile 8, the tile with a driver for each output
-port, in ``tile_8.rst``. The figures of
+port, in ``tile_8.rst``; run 31, the top rebuilt on run tile 8, in
+``top_31.rst``; run 32, its ECO stage again with estimated new nets, in
+``top_32.rst``; run tile 9, the tile's valid register clocked with its
+data, in ``tile_9.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

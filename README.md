@@ -13,17 +13,16 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 8, with a driver for each output
-port; before it run tile 6, rebuilt identically as run tile 7). The top's
-layout of run 30 stands on the tile of run 6 and has not yet been built
-again on run 8's.
-The top has a GDS (run 30, runs/top_30.rst) that is not clean: the ECO
-stage on run 27's routed database mended timing and routed the layout again
-to one router violation, and the whole `signoff run` of it reads setup
--15.3 ps at SS on 5 endpoints, hold -6.7 ps at SS on one endpoint (met at
-FF), 8 LVS shorts from a tie cell that each tile of run 6 shares between
-two output ports (run tile 8 gives each port its own), slew, port skew and clock slew misses, and no drc marker beyond a
-stock block's. Its misses and the own checks on it are listed in
-Status.
+port). Run tile 9, which clocks the chain's sum_o_valid register with its
+data registers, also passes, with 1.1 ps of setup margin; the top has not
+been built on it yet. The top has a GDS (run 31, runs/top_31.rst, on run
+tile 8) that is not clean: its partial sign-off reads setup -437.8 ps at
+SS, hold -5.4 ps at FF, 2 LVS shorts at the router's 3 violations, and
+slew, port skew and clock slew misses. Run 30 (runs/top_30.rst), the last
+whole `signoff run` of the top, read setup -15.3 ps at SS. Run 32
+(runs/top_32.rst) repeats the ECO stage on run 31's route stage with
+estimated new nets; its routed result is not yet written. The misses and
+the own checks are listed in Status.
 
 ## Targets and results
 
@@ -36,10 +35,10 @@ latest measured figure, with the run that measured it.
 | Hold, tile, routed, FF | >= 0 | +12.6 ps (run tile 6: +6.2 ps) | runs/tile_8.rst, 9f4c85c |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
 | core_clk, top, global route, SS | 1,000 ps | -24.1 ps, hold +6.2 ps at FF (run 26: +11.8 ps, hold +7.8 ps) | runs/top_27.rst run 27, 80ce803 |
-| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -15.3 ps (5 endpoints) in sign-off of run 30 (run 27: -55.8 ps, 50 endpoints) | runs/top_30.rst, 786d34c |
-| Hold, top, routed, FF | >= 0 | met at FF in sign-off of run 30; -6.7 ps at SS and -1.0 ps at TT on one endpoint; flat timing -6.2 ps at FF on that endpoint (run 27: -11.4 ps at FF) | runs/top_30.rst, 786d34c |
-| core_clk skew across the levels | within 100 ps, routed | 174.6 ps at SS, 130.8 ps at TT, 104.1 ps at FF on run 30 (make check-skew); neighbour hops up to 36.4 ps at SS against 30 ps | runs/top_30.rst |
-| Top DRC | no class beyond a stock block's | sign-off drc on run 30: none beyond a stock block's on 200 windows; 1 router violation; LVS 8 shorts (a tie cell shared by two tile outputs) | runs/top_30.rst |
+| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -437.8 ps (937 endpoints) in partial sign-off of run 31; -15.3 ps (5 endpoints) in the whole sign-off of run 30 | runs/top_31.rst, e847e7c; runs/top_30.rst, 786d34c |
+| Hold, top, routed, FF | >= 0 | -5.4 ps at FF in partial sign-off of run 31 (tile r0c0 into end_sums), flat timing -11.7 ps at FF; run 30: met at FF, -6.7 ps at SS | runs/top_31.rst, e847e7c |
+| core_clk skew across the levels | within 100 ps, routed | 199.4 ps at SS, 170.2 ps at TT, 151.8 ps at FF on run 31 (make check-skew); one neighbour hop at 36.2 ps at SS against 30 ps, every hop within 30 ps with run tile 9's tile (estimate, run 31's top) | runs/top_31.rst, runs/tile_9.rst |
+| Top DRC | no class beyond a stock block's | sign-off drc on run 30: none beyond a stock block's on 200 windows; run 31: 3 router violations, LVS 2 shorts at them, drc not run | runs/top_30.rst, runs/top_31.rst |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
@@ -239,14 +238,35 @@ Open:
   with a two-pass route stage and the ECO stage's slew repair at 10%
   margins. LVS lost run 30's 8 tile shorts (2 shorts remain, at the
   router's 3 violations). Timing regressed to setup -437.8 ps at SS
-  through a wire buffer driving 74 fF; the likely cause, not yet traced
-  cell by cell, is the ECO stage's wire buffers moved from over the
-  macros to their edges; slew fails on 355 pins. Only lvs, slack, clocks,
+  through a wire buffer driving 74 fF, which the ECO stage's repair had
+  chosen with no parasitics on its new net (traced in runs/top_32.rst,
+  where the record's first guess, the buffers moved off the macros, is
+  corrected); slew fails on 355 pins. Only lvs, slack, clocks,
   electrical and routing were signed off on it (SIGNOFF PARTIAL), and
   runs/signoff.csv keeps run 30's figures. Section 7 of that record sets
   out why core_clk skew stays near 200 ps (the tree is balanced on
   placement parasitics, which miss the clock gates' nets by up to 83 ps)
   and what the next runs change.
+- Run 32 (runs/top_32.rst) runs the top's ECO stage again on run 31's
+  route stage. The stage now estimates the nets that its repairs make
+  (run 31's repairs saw them as bare pins, which put a BUFx2 on a net
+  that routed to 74 fF), repairs again after its legalization (the second
+  round found -78.3 ps from the moved cells and mended it), and adds
+  delay cells ahead of the ingress data gate's two early copies for port
+  skew. Its first routing reached 2 violations in 17 passes, but the
+  stage stopped before writing its database because its script was
+  edited while it ran; the stage has been started again, and nothing of
+  run 32 is signed off yet.
+- Run tile 9 (runs/tile_9.rst) adds a step to the tile's clock tree
+  stage that moves sum_o_valid to an earlier net of the ungated tree
+  through two inverters: 224.0 ps at SS against its data registers'
+  218.3 to 224.0 ps (run tile 8: 237.0 ps). It passes sign-off with setup
+  +1.1 ps at SS (run tile 8: +18.5 ps, the same lane path, not near the
+  new cells). With its netlist in run 31's top, every neighbour hop reads
+  within 30 ps (an estimate). runs/signoff.csv keeps run tile 8's
+  figures, on which runs 31 and 32 stand. Because the tile's clock tree
+  stage has a new input, make now rebuilds the tile and then the top from
+  synthesis; run 32 must be finished from a checkout of a9fa082 first.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
