@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : hold repair on the routed block, on extracted parasitics
+# eco.tcl : setup and hold repair on the routed block
 # ----------------------------------------------------------------------------
 # The tile's ECO stage; the top has its own (flow/top/eco.tcl).
 
@@ -13,6 +13,9 @@ apply_cell_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 
+# New and changed nets are estimated from placement; the rest keep the
+# route stage's extraction, read over the estimates.
+estimate_parasitics -placement
 read_spef $build_dir/route.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -41,22 +44,24 @@ proc keep_or_finish_routing {reason} {
   exit
 }
 
-if {![hold_repair_on]} {
-  keep_or_finish_routing "Hold repair is off for this level"
-}
-
-# Routed databases with no hold miss at the fast corner pass through
-# unchanged, since each rerouting round moves other wires.
-if {[scene_slack_ps ff min] >= 0.0} {
-  keep_or_finish_routing [format "No hold miss at FF (worst %.1f ps)" [scene_slack_ps ff min]]
+# Routed databases with no hold miss at FF and setup at SS within the
+# clock tree stage's margin pass through unchanged, since each rerouting
+# round moves other wires. Run tile 9 came out of routing with setup +1.1
+# ps at SS, where flat timing across the levels reads paths inside a tile
+# a few picoseconds worse than the tile alone.
+set setup_ps [scene_slack_ps ss max]
+set hold_ps  [scene_slack_ps ff min]
+set hold_short [expr {[hold_repair_on] && $hold_ps < 0.0}]
+if {$setup_ps >= $setup_margin_ps && !$hold_short} {
+  keep_or_finish_routing [format "Setup at SS %.1f ps, hold at FF %.1f ps" $setup_ps $hold_ps]
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Routing moved the clock arrivals some picoseconds from the estimates that
-# the tree's hold repair used. Only new buffers may move, and only nets whose
-# pins changed lose their wires.
+# the tree's hold repair used. Only new and resized cells may move, and only
+# nets whose pins changed lose their wires.
 # The margin leaves room for the few picoseconds that flat timing reads hold
 # worse than the level alone.
 set eco_hold_margin_ps 12
@@ -67,17 +72,33 @@ set fixed  {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+    lappend fixed [list $inst [[$inst getMaster] getName]]
   }
 }
 
 apply_route_adjustments
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin_ps -allow_setup_violations
-legalize_cells
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
+if {$setup_ps < $setup_margin_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps
 }
+if {[hold_repair_on]} {
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -allow_setup_violations
+}
+report_corner_summary eco_repair
+
+# A resized cell keeps its place but not its width, so the legalizer places
+# it with the new cells
+foreach cell $fixed {
+  lassign $cell inst master
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_cells
+foreach cell $fixed {
+  [lindex $cell 0] setPlacementStatus PLACED
+}
+check_placement -verbose
 
 set changed [unroute_changed_nets $before]
 puts "Nets rerouted: $changed"

@@ -86,7 +86,7 @@ proc net_of_router_pin {pin} {
 # cannot be read from the log, ends the stage.
 proc route_on {report passes log} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    puts "Detailed routing, attempt $attempt: at most $passes passes"
+    puts "Detailed routing, attempt $attempt: passes 0 to $passes at most"
     if {![catch {
       tee -file $log [list detailed_route \
         -output_drc $report \

@@ -15,7 +15,7 @@ set route_passes 64
 if {[info exists ::env(ROUTE_PASSES)]} {
   set route_passes $::env(ROUTE_PASSES)
 }
-puts "Detailed routing: at most $route_passes passes"
+puts "Detailed routing: passes 0 to $route_passes at most"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 
