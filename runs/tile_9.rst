@@ -104,3 +104,18 @@ inside the tiles.
 runs/signoff.csv keeps run tile 8's figures, since run 31 and run 32 are
 built on run tile 8. The tile's own checks (floorplan, physical, scan and
 four-state simulations) were not run on this build.
+
+Setup margin
+============
+
+The tile's ECO stage kept run tile 9's routed database, since hold was
+met, so nothing repaired the +1.1 ps. The stage now repairs setup as well
+when it is short of the clock tree stage's 10 ps margin (commit 867705d),
+on placement estimates beneath the route stage's extraction. On run tile
+9's route stage the repair gave one cell another threshold voltage and
+added one hold buffer, for setup +16.0 ps at SS and hold +12.5 ps at FF on
+the stage's parasitics, and the legalized placement passed its check. The
+incremental routing of that repair (at three threads, 198 violations
+after its second pass) had not finished when this record was written, so
+its routed figures and sign-off are open.
+

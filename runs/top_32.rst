@@ -134,14 +134,17 @@ run; its full log was overwritten when the stage was started again.
 ======
 
 * The ECO stage was started again on the same inputs (commit a9fa082),
-  with the route stage's database and extraction unchanged. The final
-  stage, GDS, sign-off with --record and the own checks on its result
-  have not run, so run 32 has no routed timing yet, and
+  with the route stage's database and extraction unchanged. Its edits
+  repeated the first start's figures exactly (setup +4.2 ps at SS, hold
+  +10.0 ps at FF, 2,347 nets changed), but it was ended in its third
+  router pass, when a kill meant for a CI run's process group reached
+  it too. So run 32 has no routed result: the final stage, GDS,
+  sign-off with --record and the own checks have not run on it, and
   signoff/pending, runs/signoff.csv and the README keep run 31's
-  figures.
+  figures. The stage takes about three hours at twelve threads.
 * The tile's new clock step (commit 9a62658, run tile 9, tile_9.rst)
   changes the tile's clock tree stage inputs, so make builds the tile
   again and the top from synthesis on the new views. Run 32 stands on
-  run tile 8's views and GDS and must be finished with the flow of
-  a9fa082 (a worktree of that commit with the same build folder) before
-  any make of a later commit runs in that folder.
+  run tile 8's views and GDS, so it can only be finished with the flow
+  of a9fa082 (a worktree of that commit on the same build folder), and
+  only before a make of a later commit runs in that folder.

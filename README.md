@@ -255,8 +255,9 @@ Open:
   delay cells ahead of the ingress data gate's two early copies for port
   skew. Its first routing reached 2 violations in 17 passes, but the
   stage stopped before writing its database because its script was
-  edited while it ran; the stage has been started again, and nothing of
-  run 32 is signed off yet.
+  edited while it ran. A second start, whose edits repeated the first's
+  figures, was ended in its third router pass, so run 32 has no routed
+  result and nothing of it is signed off.
 - Run tile 9 (runs/tile_9.rst) adds a step to the tile's clock tree
   stage that moves sum_o_valid to an earlier net of the ungated tree
   through two inverters: 224.0 ps at SS against its data registers'
@@ -266,7 +267,10 @@ Open:
   within 30 ps (an estimate). runs/signoff.csv keeps run tile 8's
   figures, on which runs 31 and 32 stand. Because the tile's clock tree
   stage has a new input, make now rebuilds the tile and then the top from
-  synthesis; run 32 must be finished from a checkout of a9fa082 first.
+  synthesis; run 32 can only be finished from a checkout of a9fa082.
+  The tile's ECO stage now also repairs setup to 10 ps; on run tile 9's
+  route stage that reads +16.0 ps at SS on the stage's parasitics, and
+  its routed result is not yet known.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
