@@ -56,6 +56,37 @@ proc write_checkpoint {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Net and clock queries
+# ----------------------------------------------------------------------------
+# The cell that drives a net, or nothing for a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# core_clk's rising arrival at SS on a pin, or nothing where it has none
+proc core_clock_arrival_ps {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk ss]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals core_clk ss]]
+}
+
+# The same for a pin that must have one
+proc clock_arrival_ps {pin_name} {
+  set arrival [core_clock_arrival_ps [sta::find_pin $pin_name]]
+  if {$arrival eq ""} {
+    error "no core_clk arrival at SS on $pin_name"
+  }
+  return $arrival
+}
+
+# ----------------------------------------------------------------------------
 # Level hooks
 # ----------------------------------------------------------------------------
 proc legalize_cells {} {

@@ -32,16 +32,6 @@ set valid_clock_chains {
   {BUFx4f BUFx4f}
 }
 
-# core_clk's rising arrival at SS, midway between early and late
-proc clock_arrival_ps {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals core_clk ss]} {
-    error "no core_clk arrival at SS on $pin_name"
-  }
-  return [sta::time_sta_ui [dict get $arrivals core_clk ss]]
-}
-
 proc update_clock_arrivals {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -62,16 +52,6 @@ proc data_clock_range {ports} {
   }
   set arrivals [lsort -real $arrivals]
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
-}
-
-# The cell that drives a net, or nothing for a port
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # Hang a clock pin on tap through a chain of cells placed beside its

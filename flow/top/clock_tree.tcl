@@ -90,24 +90,6 @@ proc ungated_clock_net {net port_net} {
 set sram_clock_advance_ps 100.0
 set sram_clock_reach_um   30.0
 
-# core_clk's rising arrival at SS on a pin, or nothing where it has none
-proc core_clock_arrival_ps {pin} {
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals core_clk ss]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $arrivals core_clk ss]]
-}
-
-# The same for a pin that must have one
-proc clock_arrival_ps {pin_name} {
-  set arrival [core_clock_arrival_ps [sta::find_pin $pin_name]]
-  if {$arrival eq ""} {
-    error "no core_clk arrival at SS on $pin_name"
-  }
-  return $arrival
-}
-
 proc hang_sram_clocks {} {
   global sram_clock_pins sram_clock_advance_ps sram_clock_reach_um clock_delay_buffer
   set block [ord::get_db_block]

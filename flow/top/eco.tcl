@@ -218,12 +218,11 @@ proc clock_pins_below {net_name} {
 }
 
 proc clock_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "eco: [$net getName] has no driver"
   }
-  error "eco: [$net getName] has no driver"
+  return $driver
 }
 
 set all_clock_pins [all_registers -clock core_clk -clock_pins]
