@@ -116,6 +116,6 @@ on placement estimates beneath the route stage's extraction. On run tile
 added one hold buffer, for setup +16.0 ps at SS and hold +12.5 ps at FF on
 the stage's parasitics, and the legalized placement passed its check. The
 incremental routing of that repair (at three threads, 198 violations
-after its second pass) had not finished when this record was written, so
-its routed figures and sign-off are open.
+after its second pass) was stopped unfinished, so its routed figures and
+sign-off are open.
 
