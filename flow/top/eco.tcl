@@ -13,6 +13,7 @@
 #  - the port registers' clock: delay cells between a port register clock
 #    gate and its subtree, until its registers' mean arrival at SS lies
 #    within half a cell of the mean of every core_clk register;
+#  - clock leaf buffers far from their registers move to them;
 #  - slew and capacitance (repair_design, with margins, the scan enable's
 #    tree included), then setup with a small margin,
 #    then hold at FF with a margin, keeping off the input ports' nets;
@@ -269,6 +270,75 @@ foreach net_name $eco_port_clock_nets {
 }
 puts "Clock delay cells ahead of the port registers' subtrees: $clock_cells"
 eco_summary "Clock delay cells"
+
+# Clock leaf buffers far from their registers. The tree builder left some
+# leaf buffers of the gated subtrees 20 to 61 um from the centre of the
+# registers that they drive: in run 31, clkbuf_4_14__f_u_ingress.data_clk
+# stood at (134.2, 21.2) um and its 14 ingress registers at about
+# (175.0, 1.3) um, and sign-off read their clock slew at 76.9 ps at TT
+# against 60 ps (the 14 pins over the limit). Each leaf buffer whose
+# registers' centre lies more than eco_leaf_offset_um from it moves to
+# that centre, and the legalizer places it with the new cells. Its output
+# net is connected again so that the resizer estimates it anew; its input
+# net keeps the route stage's extraction. In a scratch session on run 31's
+# route stage, 14 leaves moved (23 to 61 um), and the 14 registers' clock
+# slew went from 76.4 to 11.3 ps at TT and from 79.4 to 16.1 ps at SS on
+# the estimate, their clock arriving 25 ps earlier at SS. The moves come
+# after the delay cells: insert_buffer stops with EST-0104 (inconsistent
+# parasitics state) once a net has been connected anew, while the repairs
+# below estimate such nets.
+set eco_leaf_offset_um 20
+proc relocate_far_clock_leaves {min_offset_um} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    # Only buffers whose loads are all registers' clock pins
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set count 0
+        break
+      }
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {!$count} continue
+    set box    [$driver getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set offset [expr {(abs($centre_x - ([$box xMin] + [$box xMax]) / 2.0) +
+                       abs($centre_y - ([$box yMin] + [$box yMax]) / 2.0)) / [$block getDbUnitsPerMicron]}]
+    if {$offset <= $min_offset_um} continue
+    lappend moved [format "%s %.1f um from its %d registers" [$driver getName] $offset $count]
+    # It joins the region it then stands in at legalization, if any
+    if {[$driver getGroup] ne "NULL"} {
+      [$driver getGroup] removeInst $driver
+    }
+    $driver setPlacementStatus PLACED
+    $driver setLocation [expr {round($centre_x - $width / 2.0)}] [expr {round($centre_y - $height / 2.0)}]
+    set output [$driver findITerm Y]
+    $output disconnect
+    $output connect $net
+  }
+  return $moved
+}
+set moved_leaves [relocate_far_clock_leaves $eco_leaf_offset_um]
+puts "Clock leaf buffers moved to their registers: [llength $moved_leaves]"
+foreach leaf $moved_leaves {
+  puts "  $leaf"
+}
+eco_summary "Clock leaf buffers moved"
 
 # Slew and capacitance get a margin, and the scan enable's tree is freed
 # from its case analysis for this repair, as in the global route stage.
