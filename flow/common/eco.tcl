@@ -106,6 +106,15 @@ puts "Nets rerouted: $changed"
 # new nets are guided through any overflow and the detailed router settles it.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
+# Every signal wire comes off, and the router routes the whole block from
+# the guides, as the route stage did. In run tile 10 the repair changed 6
+# nets of a routed block without violations, and the router, going on from
+# the routed wires, stopped on DRT-1231 at the scan enable pins of two
+# registers that no edit had touched (u_lane.beat_field[2][11]_reg/SE,
+# then u_lane.u_mult_a.residue[24]_reg/SE); each restart began again at
+# its first pass, with 234, 198, then 439, 399 and 399 violations after
+# the passes, where the route stage had come down to none.
+puts "Nets whose wires were taken off: [unroute_all_nets]"
 route_on $report_dir/eco_drc.rpt $route_passes $report_dir/eco_route.log
 check_antennas -report_file $report_dir/eco_antennas.rpt
 

@@ -58,6 +58,22 @@ proc unroute_changed_nets {before} {
   return $changed
 }
 
+# Takes the wires off every net but the supplies (each keeps its guides), and
+# returns how many nets that was. The ECO stages route from the guides
+# alone: starting from the routed wires, the detailed router stopped on a
+# pin without an access point (DRT-1231) on nets that no edit had touched,
+# at the top (runs 27 to 29) and in the tile (run tile 10), and each
+# restart took it back to its first pass.
+proc unroute_all_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
 # The net of a pin named as the router names it (a cell name may keep the
 # backslashes of its escaped brackets)
 proc net_of_router_pin {pin} {

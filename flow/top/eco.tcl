@@ -624,15 +624,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # router stood at 885 to 893 violations from its fifth pass to its 24th,
 # where the route stage, starting from guides alone, had come down to 31
 # in eight passes.
-proc unroute_all_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  return $count
-}
 puts "Nets whose wires were taken off: [unroute_all_nets]"
 
 set attempts [route_on $report_dir/eco_drc.rpt $eco_route_passes $report_dir/eco_route.log]
