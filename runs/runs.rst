@@ -79,6 +79,7 @@ files the run used.
    31   scu       ECO          e847e7c (32)  -437.8    -100,510.0  -6.0     n/a       3       n/r     n/r
    9    scu_tile  sign-off     9a62658 (33)  +1.1      0.0         +12.4    0         0       29,208  3,872 (63.2%)
    32   scu       ECO          a9fa082 (34)  n/r       n/r         n/r      n/a       2       n/r     n/r
+   10   scu_tile  sign-off     6b4155c (35)  +19.6     0.0         +12.5    0         0       29,209  3,872 (63.2%)
    ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -162,7 +163,9 @@ with its data registers, built at three threads where make's default is
 eight; SIGNOFF PASS (tile_9.rst); the top is not built on it. (34) run
 31's route stage through the ECO stage of that commit: the violations
 after its 17th router pass; the stage stopped before it wrote its
-database, because its script was edited while it ran (top_32.rst).
+database, because its script was edited while it ran (top_32.rst). (35) the tile
+from the floorplan on at make's default of eight threads, with the ECO
+stage's setup repair routed from the guides; SIGNOFF PASS (tile_10.rst).
 
 2 Records
 =========
@@ -173,7 +176,7 @@ such as ``tile_4.rst``. The top's placement runs are described together in
 pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
 placement of runs 22 and 24, with the challenge unit's fence in the west
 margin and the taller stream strip under the sponge's fence; drawn by
-``make top-image``), ``scu_tile_route.png`` (run tile 8, wires M2 to M6 from the GDS)
+``make top-image``), ``scu_tile_route.png`` (run tile 10, wires M2 to M6 from the GDS)
 and ``scu_route.png`` (run 31, wires from its GDS).
 Run 25, the top from global routing to GDS and its first whole sign-off
 run, is recorded in ``top_25.rst``; run 26, the top from a changed
@@ -186,5 +189,6 @@ in ``top_30.rst``; run tile 8, the tile with a driver for each output
 port, in ``tile_8.rst``; run 31, the top rebuilt on run tile 8, in
 ``top_31.rst``; run 32, its ECO stage again with estimated new nets, in
 ``top_32.rst``; run tile 9, the tile's valid register clocked with its
-data, in ``tile_9.rst``. The figures of
+data, in ``tile_9.rst``; run tile 10, the tile at make's defaults with
+the ECO stage's setup repair, in ``tile_10.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

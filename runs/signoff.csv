@@ -16,15 +16,15 @@ scu,timed_endpoints,40862
 scu,wire_length_um,620313
 scu_tile,bench_challenge_cycles,38
 scu_tile,bench_instance_cycles,2186
-scu_tile,cell_area_um2,3870.51
+scu_tile,cell_area_um2,3871.98
 scu_tile,core_area_um2,6173.24
 scu_tile,die_area_um2,6517.33
 scu_tile,excepted_endpoints,0
 scu_tile,exceptions,2
-scu_tile,hold_slack_ns,0.012623
+scu_tile,hold_slack_ns,0.012468
 scu_tile,period_ns,1
-scu_tile,power_mw,6.76042
-scu_tile,setup_slack_ns,0.018545
+scu_tile,power_mw,6.75801
+scu_tile,setup_slack_ns,0.019614
 scu_tile,synth_cells,26265
 scu_tile,timed_endpoints,8674
-scu_tile,wire_length_um,142559
+scu_tile,wire_length_um,142111

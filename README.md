@@ -7,16 +7,16 @@ a Keccak-f[1600] transcript. It is built for ASAP7 at 1.0 GHz as eight
 identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 256x128 SRAMs, the sponge, the feeders, the streams and an AHB-Lite slave.
 
-![Routed tile, run tile 8, wires M2 to M6](runs/scu_tile_route.png)
+![Routed tile, run tile 10, wires M2 to M6](runs/scu_tile_route.png)
 
 ![Routed top, run 31, from its GDS](runs/scu_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
-(`SIGNOFF PASS scu_tile`, run tile 8, with a driver for each output
-port). Run tile 9, which clocks the chain's sum_o_valid register with its
-data registers, also passes, with 1.1 ps of setup margin; the top has not
-been built on it yet. The top has a GDS (run 31, runs/top_31.rst, on run
-tile 8) that is not clean: its partial sign-off reads setup -437.8 ps at
+(`SIGNOFF PASS scu_tile`, run tile 10, runs/tile_10.rst: setup +19.6 ps
+at SS, hold +12.5 ps at FF), built by make at its defaults with the chain's
+sum_o_valid register clocked with its data registers and the ECO stage's
+setup repair. Run 33 of the top, on run tile 10, is being built. The
+top has a GDS (run 31, runs/top_31.rst, on run tile 8) that is not clean: its partial sign-off reads setup -437.8 ps at
 SS, hold -5.4 ps at FF, 2 LVS shorts at the router's 3 violations, and
 slew, port skew and clock slew misses. Run 30 (runs/top_30.rst), the last
 whole `signoff run` of the top, read setup -15.3 ps at SS. Run 32
@@ -31,8 +31,8 @@ latest measured figure, with the run that measured it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +18.5 ps (run tile 6: +0.18 ps) | runs/tile_8.rst, 9f4c85c |
-| Hold, tile, routed, FF | >= 0 | +12.6 ps (run tile 6: +6.2 ps) | runs/tile_8.rst, 9f4c85c |
+| core_clk, tile, routed, SS, 5% OCV | 1,000 ps, setup slack >= 0 | +19.6 ps (run tile 8: +18.5 ps) | runs/tile_10.rst, 6b4155c |
+| Hold, tile, routed, FF | >= 0 | +12.5 ps (run tile 8: +12.6 ps) | runs/tile_10.rst, 6b4155c |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
 | core_clk, top, global route, SS | 1,000 ps | -24.1 ps, hold +6.2 ps at FF (run 26: +11.8 ps, hold +7.8 ps) | runs/top_27.rst run 27, 80ce803 |
 | core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -437.8 ps (937 endpoints) in partial sign-off of run 31; -15.3 ps (5 endpoints) in the whole sign-off of run 30 | runs/top_31.rst, e847e7c; runs/top_30.rst, 786d34c |
@@ -50,7 +50,7 @@ latest measured figure, with the run that measured it.
 | SLVT share | <= 28% | 0% at both levels | runs/tile_6.rst |
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
 | Tile IR drop | 0.8% (the tile's share of 3%) | 0.16% | runs/tile_6.rst |
-| Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_8.rst |
+| Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_10.rst |
 | Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, make check-pins-top on run 30 |
 
 ## Using the repository
@@ -271,6 +271,14 @@ Open:
   The tile's ECO stage now also repairs setup to 10 ps; on run tile 9's
   route stage that reads +16.0 ps at SS on the stage's parasitics, and
   its routed result is not yet known.
+- Run tile 10 (runs/tile_10.rst) is the tile as make builds it now, at
+  eight threads. Its ECO stage repaired the route stage's +1.1 ps to
+  +16.0 ps at SS, and then routes the whole tile again from the guides,
+  since going on from the routed wires stopped twice on DRT-1231 at
+  untouched scan enable pins. SIGNOFF PASS with setup +19.6 ps and hold
+  +12.5 ps; its four-state and scan simulations and the floorplan check
+  pass. runs/signoff.csv holds its figures for scu_tile, and run 30's for
+  scu.
 - Top control mutants stand at 65% against 70% (signoff/pending,
   runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
