@@ -80,6 +80,10 @@ files the run used.
    9    scu_tile  sign-off     9a62658 (33)  +1.1      0.0         +12.4    0         0       29,208  3,872 (63.2%)
    32   scu       ECO          a9fa082 (34)  n/r       n/r         n/r      n/a       2       n/r     n/r
    10   scu_tile  sign-off     6b4155c (35)  +19.6     0.0         +12.5    0         0       29,209  3,872 (63.2%)
+   33   scu       tree         6b4155c       -10.9     -10.9       +9.9     n/a       n/a     59,791  70,619 (72.4%)
+   33   scu       glob. route  6b4155c       -58.2     -1,512.5    +4.2     0         n/a     n/r     n/r
+   33   scu       det. route   6b4155c (36)  -144.2    -10,344.3   -37.0    n/a       4,714   n/r     n/r
+   33   scu       ECO          6b4155c (37)  -7.1      -7.1        +10.0    n/a       n/r     n/r     n/r
    ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -165,7 +169,11 @@ eight; SIGNOFF PASS (tile_9.rst); the top is not built on it. (34) run
 after its 17th router pass; the stage stopped before it wrote its
 database, because its script was edited while it ran (top_32.rst). (35) the tile
 from the floorplan on at make's default of eight threads, with the ECO
-stage's setup repair routed from the guides; SIGNOFF PASS (tile_10.rst).
+stage's setup repair routed from the guides; SIGNOFF PASS (tile_10.rst). (36) the route
+stage's two passes, figures on the ECO stage's extraction of it with
+din_valid's hold cell out. (37) the ECO stage's edits, on its own
+parasitics (extraction with estimates for changed nets), before its
+routing, which had not ended when this table was written (top_33.rst).
 
 2 Records
 =========
@@ -190,5 +198,6 @@ port, in ``tile_8.rst``; run 31, the top rebuilt on run tile 8, in
 ``top_31.rst``; run 32, its ECO stage again with estimated new nets, in
 ``top_32.rst``; run tile 9, the tile's valid register clocked with its
 data, in ``tile_9.rst``; run tile 10, the tile at make's defaults with
-the ECO stage's setup repair, in ``tile_10.rst``. The figures of
+the ECO stage's setup repair, in ``tile_10.rst``; run 33, the top rebuilt
+on run tile 10 with the current flow, in ``top_33.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

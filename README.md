@@ -15,8 +15,11 @@ The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 10, runs/tile_10.rst: setup +19.6 ps
 at SS, hold +12.5 ps at FF), built by make at its defaults with the chain's
 sum_o_valid register clocked with its data registers and the ECO stage's
-setup repair. Run 33 of the top, on run tile 10, is being built. The
-top has a GDS (run 31, runs/top_31.rst, on run tile 8) that is not clean: its partial sign-off reads setup -437.8 ps at
+setup repair. Run 33 of the top (runs/top_33.rst) is built by make on run
+tile 10 with the current flow; its ECO stage's edits read setup -7.1 ps at
+SS (the din_valid port into the ingress data gate's enable) and hold +10.0
+ps at FF on the stage's parasitics, and its routing had not ended when
+this was written. The top has a GDS (run 31, runs/top_31.rst, on run tile 8) that is not clean: its partial sign-off reads setup -437.8 ps at
 SS, hold -5.4 ps at FF, 2 LVS shorts at the router's 3 violations, and
 slew, port skew and clock slew misses. Run 30 (runs/top_30.rst), the last
 whole `signoff run` of the top, read setup -15.3 ps at SS. Run 32
@@ -271,6 +274,15 @@ Open:
   The tile's ECO stage now also repairs setup to 10 ps; on run tile 9's
   route stage that reads +16.0 ps at SS on the stage's parasitics, and
   its routed result is not yet known.
+- Run 33 (runs/top_33.rst) rebuilds the top from synthesis on run tile
+  10 with the flow as committed, including the ECO stage's move of far
+  clock leaf buffers to their registers (the cause of run 31's 14 clock
+  slew misses: one leaf 61 um from its registers). Route stage on its
+  extraction: setup -144.2 ps at SS, hold -37.0 ps at FF. ECO edits: 14
+  delay cells for the port registers' clock, 15 leaves moved, setup -7.1
+  ps at SS and hold +10.0 ps at FF, then every wire off and the whole top
+  routed again from the guides. Its routed result, final stage, GDS,
+  sign-off and own checks are open.
 - Run tile 10 (runs/tile_10.rst) is the tile as make builds it now, at
   eight threads. Its ECO stage repaired the route stage's +1.1 ps to
   +16.0 ps at SS, and then routes the whole tile again from the guides,
@@ -284,8 +296,9 @@ Open:
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
   specification sets as its ceiling, but within sign-off's size bar.
 - The own checks and simulations failed on their bad inputs on placed and
-  synthesized netlists. `make signoff` has not yet run from a clean
-  checkout.
+  synthesized netlists. `make signoff` has not yet run whole from a clean
+  checkout; run tile 10 and run 33 are its stages as make builds them, up
+  to the top's ECO stage.
 - Any change to a stage script or to a level's settings rebuilds that level
   from its first stage that reads the file, and the settings are read by
   every stage from the floorplan on, so a settings change costs a rebuild
