@@ -32,9 +32,10 @@ The clocks and resets are listed in the following table.
    fabric_rst_n    async         west    low for at least 16 core_clk and 4 fabric_clk cycles
    ==============  ============  ======  =====================================================
 
-Both clocks must run while either reset is asserted. The resets may be
-asserted and released at any time, in either order. A fabric reset alone
-leaves a running instance to finish. A core reset alone ends it.
+fabric_clk must not be faster than core_clk. Both clocks must run while
+either reset is asserted. The resets may be asserted and released at any
+time, in either order. A fabric reset alone leaves a running instance to
+finish. A core reset alone ends it.
 
 3 Port timing
 =============

@@ -18,7 +18,7 @@ every round and a final beat with the evaluations at the challenge point.
 
 The unit has two clock domains. core_clk (1.0 GHz) runs the datapath and both
 streams. fabric_clk (500 MHz, asynchronous to core_clk) runs the AHB-Lite
-slave and the interrupt.
+slave and the interrupt. fabric_clk must not be faster than core_clk.
 
 2 Ports
 =======
@@ -85,8 +85,9 @@ An instance runs as follows.
 2. The unit copies n and the seeds into core_clk registers, clears the
    transcript and absorbs the header block. din_ready first rises once the
    header permutation has finished.
-3. The host sends max(1, 2^(n-3)) table beats. din_ready falls after the last
-   beat of the instance has been accepted.
+3. The host sends max(1, 2^(n-3)) table beats. din_ready stays high from then
+   until the last beat of the instance is accepted, whatever din_valid does,
+   and falls after that beat.
 4. The unit returns n round beats and one final beat on dout. dout_last is
    set on the final beat.
 5. When the final beat has been accepted, the core goes idle, IRQ_STATUS.DONE
@@ -185,9 +186,11 @@ The status word of the final beat is described in the following table.
 
 The challenge loop of a round runs from the cycle in which both row chain
 ends present valid sums to the cycle in which the challenge is registered in
-the farthest lane (tile r1c3). For the final round, which has no challenge,
-it is not counted. LOOP_CYCLES and INSTANCE_CYCLES depend on the host's
-pacing and are not part of the bit-exact result.
+the farthest lane (tile r1c3). The final beat's sums, which have no
+challenge, are not counted. The final beat enters the result FIFO 2 core_clk
+cycles before it can first be taken from dout when no earlier beat is
+waiting. LOOP_CYCLES and INSTANCE_CYCLES depend on the host's pacing and are
+not part of the bit-exact result.
 
 5 Registers
 ===========
@@ -209,10 +212,16 @@ phase at that edge already counts.
 
 - hsize other than word (3'b010), or haddr[1:0] not zero
 - an address that no register decodes
-- a write to NUM_VARS with a value outside 1 to 12
+- a write to NUM_VARS whose bits [3:0] are outside 1 to 12 (bits [31:4] are
+  ignored)
 - a write to NUM_VARS or SEED0 to SEED7 while STATUS.BUSY is set
 - a write to CONTROL with START set while STATUS.BUSY or STATUS.CORE_RESET is
   set
+
+A transfer of the wrong size or alignment, or to an undecoded address, gets
+the two-cycle ERROR without a wait state, even when it is also one of the
+writes above that otherwise take a wait state (a byte write to CONTROL while
+busy, for example).
 
 Reads of write-only bits return 0. IDLE and BUSY transfers complete with OKAY
 and no effect.
@@ -240,12 +249,16 @@ wide, and unlisted bits read 0 and ignore writes.
 
 STATUS.BUSY is set from an accepted START until the core's busy level, having
 risen for that instance, has fallen again. After a fabric reset it follows
-the core's busy level alone. STATUS.CORE_RESET is set while the fabric side
-holds its copy of the core reset (Section 6).
+the core's busy level alone. A core reset ends this as well, so that BUSY
+follows the core's busy level alone from the time STATUS.CORE_RESET is set.
+STATUS.CORE_RESET is set while the fabric side holds its copy of the core
+reset (Section 6).
 
 IRQ_STATUS.DONE is set when an instance that this fabric side started ends
 normally. irq is IRQ_STATUS.DONE AND IRQ_ENABLE.DONE. If a write of 1 to
 IRQ_STATUS.DONE meets the setting event in the same cycle, DONE stays set.
+When DONE is set, it is set at the same fabric_clk edge at which STATUS.BUSY
+clears.
 
 6 Resets
 ========
@@ -286,13 +299,16 @@ until the second rising edge of fabric_clk after it rises, the slave
 performs no transfer, with hreadyout high and hresp OKAY. The fabric reset
 ends at that second edge, so the first transfer that the slave performs is
 one whose address phase is sampled at the third rising edge of fabric_clk
-after fabric_rst_n rises, or later. STATUS.BUSY is valid from that edge.
+after fabric_rst_n rises, or later. STATUS.BUSY and STATUS.CORE_RESET are
+valid from that edge.
 
 Neither reset alone starts an instance. The core ignores the start toggle
 while either reset is asserted and for 3 core_clk cycles after its
 synchronized release, and takes the toggle's value as its new reference. A
 change of the toggle that reaches the core while an instance runs is
-ignored.
+ignored. A START whose data phase ends less than 2 fabric_clk cycles before
+fabric_rst_n falls may or may not start its instance. An instance that starts
+uses the n and seeds written before the reset.
 
 6.4 Both resets
 ---------------
