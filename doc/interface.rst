@@ -24,8 +24,10 @@ slave and the interrupt. fabric_clk must not be faster than core_clk.
 =======
 
 The top-level ports are listed in the following table. Every stream and
-AHB-Lite output comes straight from a register, and every input goes into a
-register before it is used.
+AHB-Lite output comes from a register, and every input goes into a register
+before it is used. din_ready, dout_valid, hreadyout, hresp and irq are also
+gated by their domain's reset input, so that they answer its fall without
+waiting for a clock edge (Section 6.1).
 
 .. table:: Top-level ports
 
@@ -250,9 +252,9 @@ wide, and unlisted bits read 0 and ignore writes.
 STATUS.BUSY is set from an accepted START until the core's busy level, having
 risen for that instance, has fallen again. After a fabric reset it follows
 the core's busy level alone. A core reset ends this as well, so that BUSY
-follows the core's busy level alone from the time STATUS.CORE_RESET is set.
-STATUS.CORE_RESET is set while the fabric side holds its copy of the core
-reset (Section 6).
+follows the core's busy level alone from the second fabric_clk edge after
+the first edge at which STATUS.CORE_RESET is set. STATUS.CORE_RESET is set
+while the fabric side holds its copy of the core reset (Section 6).
 
 IRQ_STATUS.DONE is set when an instance that this fabric side started ends
 normally. irq is IRQ_STATUS.DONE AND IRQ_ENABLE.DONE. If a write of 1 to
@@ -272,19 +274,37 @@ at least 16 core_clk cycles and at least 4 fabric_clk cycles, with both
 clocks running. This covers the two-flop synchronizers, the reset register
 at the top, the reset register in each tile and one gated clock edge.
 
+A fall is answered at once at the ports. core_rst_n gates din_ready and
+dout_valid, and it reaches the START refusal and STATUS.CORE_RESET without a
+synchronizer. fabric_rst_n gates hreadyout, hresp and irq. Only the release
+of each reset is synchronized. The following table gives the time from a
+fall to the first clock edge at which its effect is certain, with the port
+budgets of the integration notes. At an edge that comes sooner, either
+outcome can occur, and a transfer completes whole in one or the other.
+
+.. table:: Reset fall to its effect
+
+   ==============  =====================================  ===========  =======
+   Reset           Effect                                 Clock        Time
+   ==============  =====================================  ===========  =======
+   core_rst_n      din_ready and dout_valid low           core_clk     0.65 ns
+   core_rst_n      STATUS.CORE_RESET set, START refused   fabric_clk   1.0 ns
+   fabric_rst_n    hreadyout high, hresp OKAY, irq low    fabric_clk   1.0 ns
+   ==============  =====================================  ===========  =======
+
 6.2 Core reset alone
 --------------------
 
 core_rst_n low ends any running instance. Accepted table beats and pending
 result beats are discarded, din_ready and dout_valid are low, and no table
 beat is accepted until a new instance starts. The fabric side holds its copy
-of the core reset, STATUS.CORE_RESET, until a core-out-of-reset level, taken
-after the tile reset stages, has crossed back. While it is held, START is
-answered with ERROR. An instance that ends by a core reset does not set
-IRQ_STATUS.DONE. If core_rst_n falls less than 2 fabric_clk cycles after the
-final beat is accepted, DONE may stay clear as well, because the fabric side
-can see the end of the instance and the core reset at the same edge. The
-fabric registers keep their values.
+of the core reset, STATUS.CORE_RESET, from the fall (Section 6.1) until a
+core-out-of-reset level, taken after the tile reset stages, has crossed
+back. While it is held, START is answered with ERROR. An instance that ends
+by a core reset does not set IRQ_STATUS.DONE. If core_rst_n falls less than
+2 fabric_clk cycles after the final beat is accepted, DONE may stay clear as
+well, because the fabric side can see the end of the instance and the core
+reset at the same edge. The fabric registers keep their values.
 
 6.3 Fabric reset alone
 ----------------------
@@ -296,11 +316,11 @@ beats leave as usual. After the reset the fabric side takes STATUS.BUSY from
 the core's busy level, and does not set IRQ_STATUS.DONE for that instance,
 since this fabric side did not start it. While fabric_rst_n is low, and
 until the second rising edge of fabric_clk after it rises, the slave
-performs no transfer, with hreadyout high and hresp OKAY. The fabric reset
-ends at that second edge, so the first transfer that the slave performs is
-one whose address phase is sampled at the third rising edge of fabric_clk
-after fabric_rst_n rises, or later. STATUS.BUSY and STATUS.CORE_RESET are
-valid from that edge.
+performs no transfer, with hreadyout high, hresp OKAY and irq low. The
+fabric reset ends at that second edge, so the first transfer that the slave
+performs is one whose address phase is sampled at the third rising edge of
+fabric_clk after fabric_rst_n rises, or later. STATUS.BUSY and
+STATUS.CORE_RESET are valid from that edge.
 
 Neither reset alone starts an instance. The core ignores the start toggle
 while either reset is asserted and for 3 core_clk cycles after its

@@ -163,7 +163,11 @@ so gated flops see the reset.
 
 Each raw reset is synchronized in its own domain and in the other one. The
 core reset reaches the tiles through one register stage at the top and one
-in each tile. The minimum reset length, 16 core_clk cycles and 4 fabric_clk
+in each tile. The raw resets also gate the handshake outputs of their
+domains, and the raw core reset reaches the slave's one register that
+refuses a START (data_refuse), so that a fall is answered at the ports
+without waiting for the synchronizers. That register alone samples the raw
+level, so a fall close to its edge gives a whole OKAY or a whole refusal. The minimum reset length, 16 core_clk cycles and 4 fabric_clk
 cycles, covers the two-flop synchronizers, both reset stages and one gated
 clock edge, with margin.
 

@@ -81,6 +81,9 @@ module scu
 
   logic [3:0]   fabric_num_vars;
   logic [255:0] fabric_seeds;
+  logic         ahb_ready;
+  logic         ahb_resp;
+  logic         ahb_irq;
 
   scu_ahb u_ahb (
     .fabric_clk   (fabric_clk),
@@ -93,14 +96,15 @@ module scu
     .hwdata       (hwdata),
     .hready       (hready),
     .hrdata       (hrdata),
-    .hreadyout    (hreadyout),
-    .hresp        (hresp),
-    .irq          (irq),
+    .hreadyout    (ahb_ready),
+    .hresp        (ahb_resp),
+    .irq          (ahb_irq),
     .start_toggle (start_toggle),
     .num_vars     (fabric_num_vars),
     .seeds        (fabric_seeds),
     .core_busy    (fabric_core_busy),
-    .core_reset   (fabric_core_reset)
+    .core_reset   (fabric_core_reset),
+    .core_rst_n   (core_rst_n)
   );
 
   // ==========================================================================
@@ -108,6 +112,8 @@ module scu
   // ==========================================================================
 
   logic         ingress_open;
+  logic         ingress_ready;
+  logic         egress_valid;
   logic [3:0]   num_vars;
   logic         beat_first;
 
@@ -285,7 +291,7 @@ module scu
     .rst_n            (core_rst_stage_n),
     .scan_en          (scan_en),
     .din_valid        (din_valid),
-    .din_ready        (din_ready),
+    .din_ready        (ingress_ready),
     .din_data         (din_data),
     .open             (ingress_open),
     .num_vars         (num_vars),
@@ -305,12 +311,22 @@ module scu
     .push_valid (push_valid),
     .push_last  (push_last),
     .push_data  (push_data),
-    .dout_valid (dout_valid),
+    .dout_valid (egress_valid),
     .dout_ready (dout_ready),
     .dout_data  (dout_data),
     .dout_last  (dout_last),
     .sent_last  (sent_last)
   );
+
+  // Handshake outputs in reset
+  // The raw resets hold the handshake outputs low (hreadyout high) from their
+  // fall, since the synchronized copies reach the port registers 3 to 4 edges
+  // later. Release stays synchronized.
+  assign din_ready  = ingress_ready & core_rst_n;
+  assign dout_valid = egress_valid & core_rst_n;
+  assign hreadyout  = ahb_ready | ~fabric_rst_n;
+  assign hresp      = ahb_resp & fabric_rst_n;
+  assign irq        = ahb_irq & fabric_rst_n;
 
   // ==========================================================================
   // Feeders

@@ -20,7 +20,8 @@ module scu_ahb (
   output logic [3:0]   num_vars,
   output logic [255:0] seeds,
   input  logic         core_busy,
-  input  logic         core_reset
+  input  logic         core_reset,
+  input  logic         core_rst_n
 );
 
   // --------------------------------------------------------------------------
@@ -43,6 +44,8 @@ module scu_ahb (
 
   logic        data_write;
   logic        data_check;
+  logic        data_refuse;
+  logic        bus_ready;
   logic [3:0]  data_index;
   logic        instance_started;
   logic        busy_risen;
@@ -63,7 +66,7 @@ module scu_ahb (
   // that hresp can still come from a register.
   assign check_fail = (data_index == INDEX_NUM_VARS) ? (hwdata[3:0] == 4'd0) | (hwdata[3:0] > NUM_VARS_MAX) : hwdata[0];
 
-  assign write_strobe = data_write | (data_check & ~check_fail);
+  assign write_strobe = (data_write & ~data_refuse) | ((data_check | data_refuse) & ~check_fail);
   assign start_accept = write_strobe & (data_index == INDEX_CONTROL) & hwdata[0];
   assign done_clear   = write_strobe & (data_index == INDEX_IRQ_STATUS) & hwdata[0];
 
@@ -109,6 +112,8 @@ module scu_ahb (
   logic        decoded;
   logic        address_error;
   logic        address_check;
+  logic        core_reset_seen;
+  logic        address_refuse;
   logic [3:0]  num_vars_next;
   logic [31:0] seed_next;
   logic [31:0] read_value;
@@ -123,6 +128,14 @@ module scu_ahb (
 
   assign address_check = hwrite & ~address_error & ((address_index == INDEX_NUM_VARS) | ((address_index == INDEX_CONTROL) & (busy_next | core_reset)));
 
+  // Core reset at once
+  // core_rst_n is taken unsynchronized, so that a START sampled after its fall
+  // is refused. It reaches one register only, data_refuse, which turns the
+  // data phase into the wait state of a checked write, so a late arrival gives
+  // either a whole OKAY or a whole refusal.
+  assign core_reset_seen = core_reset | ~core_rst_n;
+  assign address_refuse  = hwrite & ~address_error & ~address_check & (address_index == INDEX_CONTROL) & ~core_rst_n;
+
   // Reads return the values as they stand after this edge, so a read right
   // behind a write sees the new value.
   assign num_vars_next = (write_strobe & (data_index == INDEX_NUM_VARS)) ? hwdata[3:0] : num_vars;
@@ -134,7 +147,7 @@ module scu_ahb (
       read_value = seed_next;
     end else begin
       case (address_index)
-        INDEX_STATUS:     read_value[1:0] = {core_reset, busy_next};
+        INDEX_STATUS:     read_value[1:0] = {core_reset_seen, busy_next};
         INDEX_IRQ_STATUS: read_value[0]   = done_next;
         INDEX_IRQ_ENABLE: read_value[0]   = enable_next;
         INDEX_NUM_VARS:   read_value[3:0] = num_vars_next;
@@ -149,32 +162,38 @@ module scu_ahb (
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      hreadyout  <= 1'b1;
-      hresp      <= 1'b0;
-      data_write <= 1'b0;
-      data_check <= 1'b0;
-    end else if (data_check) begin
-      hreadyout  <= ~check_fail;
-      hresp      <= check_fail;
-      data_check <= 1'b0;
-    end else if (!hreadyout) begin
-      hreadyout  <= 1'b1;
+      bus_ready   <= 1'b1;
+      hresp       <= 1'b0;
+      data_write  <= 1'b0;
+      data_check  <= 1'b0;
+      data_refuse <= 1'b0;
+    end else if (data_check | data_refuse) begin
+      bus_ready   <= ~check_fail;
+      hresp       <= check_fail;
+      data_write  <= 1'b0;
+      data_check  <= 1'b0;
+      data_refuse <= 1'b0;
+    end else if (!bus_ready) begin
+      bus_ready   <= 1'b1;
     end else begin
-      hreadyout  <= ~(address_take & (address_error | address_check));
-      hresp      <= address_take & address_error;
-      data_write <= address_take & hwrite & ~address_error & ~address_check;
-      data_check <= address_take & address_check;
+      bus_ready   <= ~(address_take & (address_error | address_check));
+      hresp       <= address_take & address_error;
+      data_write  <= address_take & hwrite & ~address_error & ~address_check;
+      data_check  <= address_take & address_check;
+      data_refuse <= address_take & address_refuse;
     end
   end
 
+  assign hreadyout = bus_ready & ~data_refuse;
+
   always_ff @(posedge fabric_clk) begin
-    if (hreadyout & address_take) begin
+    if (bus_ready & address_take) begin
       data_index <= address_index;
     end
   end
 
   always_ff @(posedge fabric_clk) begin
-    if (hreadyout & address_take & ~hwrite) begin
+    if (bus_ready & address_take & ~hwrite) begin
       hrdata <= read_value;
     end
   end

@@ -65,13 +65,19 @@ reason = "the start toggle enters core_clk through u_cdc.u_start; the busy level
 scheme = "reset"
 from   = ["fabric_rst_n"]
 to     = ["u_cdc.u_fabric_rst_core.stage1_reg", "u_cdc.u_fabric_rst_fabric.stage1_reg"]
-reason = "the raw fabric reset reaches only its two reset synchronizers, one in each domain"
+reason = "the raw fabric reset reaches its two reset synchronizers, one in each domain, and otherwise only the gates of hreadyout, hresp and irq"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_cdc.u_core_rst_core.stage1_reg", "u_cdc.u_core_rst_fabric.stage1_reg"]
-reason = "the raw core reset reaches only its two reset synchronizers, one in each domain"
+reason = "the raw core reset reaches its two reset synchronizers, one in each domain, the gates of din_ready and dout_valid, and the slave registers of the next entry"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_ahb.data_refuse_reg", "u_ahb.hrdata[1]_reg"]
+reason = "the raw core reset is sampled at once so that a START after its fall is refused: data_refuse alone decides the refusal and turns the data phase into the wait state of a checked write, and hrdata[1] is STATUS.CORE_RESET of a read, so a fall near the edge gives a whole OKAY or a whole refusal, and either value of a read; both have a fabric_clk cycle to settle before they are used"
 
 [[crossing]]
 scheme = "qualified"

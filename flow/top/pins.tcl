@@ -79,9 +79,11 @@ for {set column 1} {$column < 4} {incr column} {
 # ----------------------------------------------------------------------------
 # West edge: fabric clock, reset, AHB-Lite and interrupt above the keep-out
 # ----------------------------------------------------------------------------
-set fabric_pins [concat fabric_clk fabric_rst_n hsel hwrite hready \
+# fabric_rst_n gates hreadyout, hresp and irq without a register, within the
+# 100 ps that their output budget leaves of its bound, so it stands beside them.
+set fabric_pins [concat fabric_clk hsel hwrite hready \
   [port_names htrans*] [port_names hsize*] [port_names haddr*] [port_names hwdata*] \
-  [port_names hrdata*] hreadyout hresp irq]
+  [port_names hrdata*] hreadyout fabric_rst_n hresp irq]
 spread_pins $fabric_pins west [expr {[lindex $keepout 3] + 1.0}] [expr {$row_y(0) - 1.0}]
 
 # ----------------------------------------------------------------------------

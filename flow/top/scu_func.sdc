@@ -36,7 +36,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driver, since write_timing_model
+# would add its delay to every arc.
+if {![info exists ::write_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -105,11 +109,18 @@ set_input_delay  {*}$fabric_outside -min 0                   -add_delay [get_por
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# Each raw reset only feeds two-flop synchronizers in both domains. It has no
-# clock of its own, so its wire is bounded instead of budgeted, and hold is
-# not checked because the synchronizer settles any arrival.
+# Each raw reset feeds its two-flop synchronizers in both domains and gates
+# the handshake outputs of its domain. core_rst_n also reaches the slave's
+# data_refuse and hrdata registers, which take a START or a STATUS read with
+# either value of it. A reset has no clock of its own, so its paths are
+# bounded instead of budgeted, and hold is not checked because no register
+# that it reaches depends on when it arrives.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# A host samples the stream handshakes with their port budgets. The tighter
+# bound lets a core reset that falls 650 ps before a core_clk edge reach it.
+set_max_delay 650 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {din_ready dout_valid}]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -73,9 +73,11 @@ set_input_delay  {*}$fabric_outside -min 0            -add_delay [get_ports scan
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# Each raw reset only feeds two-flop synchronizers in both domains. It has no
-# clock of its own, so its wire is bounded instead of budgeted, and hold is
-# not checked because the synchronizer settles any arrival.
+# Each raw reset feeds its two-flop synchronizers in both domains and gates
+# the handshake outputs of its domain. core_rst_n also reaches the slave's
+# data_refuse and hrdata registers. A reset has no clock of its own, so its
+# paths are bounded instead of budgeted, and hold is not checked because no
+# register that it reaches depends on when it arrives.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
