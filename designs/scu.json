@@ -69,7 +69,8 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=reset_min",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/interface.rst",

@@ -85,9 +85,11 @@ target.
      - serious
      - The fabric side holds its copy of the core reset until a
        core-out-of-reset level has crossed back, and answers START with ERROR
-       meanwhile.
+       meanwhile. The copy is set by the raw core_rst_n, so a START sampled
+       at the first or second fabric edge after the fall is refused too.
      - ``test=core_reset`` (accesses in the cycle before and the first cycle
-       after the release)
+       after the release), ``test=reset_ports`` (START at the first and
+       second fabric edge after the fall)
    * - 8
      - With beats accepted in cycles 1 and 3 and a gap in cycle 2, the upper
        tile's word (two cycles later through the feedthrough) and the lower

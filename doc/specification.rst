@@ -109,15 +109,15 @@ a limit of 2,400 cycles from the first input beat to the last result beat.
 
 .. table:: Cycle budget, n = 12
 
-   ==========================================================  ======
-   Phase                                                       Cycles
-   ==========================================================  ======
-   Round 1: 512 beats, lane and chain drain, challenge loop    568
-   Passes 2 to 12: 4 x 259 group slots, 11 x 52 latency, loop 1,608
-   Tail bus, last two passes                                   4
-   Final fold, conversion and last result beat                 15
-   Total                                                       2,195
-   ==========================================================  ======
+   ==============================================================  ======
+   Phase                                                           Cycles
+   ==============================================================  ======
+   Round 1: 512 beats, lane and chain drain, challenge loop        568
+   Passes 2 to 12: 4 x 259 group slots, 11 x 52 latency, loop      1,608
+   Tail bus, last two passes                                       4
+   Final fold, conversion and last result beat                     15
+   Total                                                           2,195
+   ==============================================================  ======
 
 3.5 Challenge loop
 ------------------
@@ -324,4 +324,7 @@ tested where it stands. Its runs are listed in the following table.
    test=reset_min        resets at the minimum length, across a START crossing
    test=reset_release    fabric reset released in each core_clk phase of a START
    test=short_tables     n = 1 and 2 with random data in unused slots
+   test=reset_ports      handshake outputs at each edge after a reset's fall,
+                         at 1.0 GHz and 500 MHz, and START sampled at the first
+                         and second fabric edge after core_rst_n falls
    ====================  =======================================================

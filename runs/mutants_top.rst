@@ -42,7 +42,24 @@ design in any of these runs. The reasons, one survivor at a time:
    ==========================================  ==============================================
 
 The tool replaces a mutant only when its proof shows no output change, and
-on the full top that proof does not finish, so these count as survivors.
-The miss is listed in signoff/pending. A core reset within one core cycle
+on the full top that proof does not finish, so these count as survivors. A core reset within one core cycle
 after the final beat's acceptance was found by the same sweep to leave
 IRQ_STATUS.DONE clear; the interface document now states that window.
+
+Draw on the reset mend
+======================
+
+The draw follows the RTL, so the slave's new data_refuse register and the
+reset gates of the handshake outputs (commit 8835885) drew a new set. In
+``make ci`` of a clean clone at that commit, with the bench of the commit
+before the reset_ports run:
+
+   PASS  mutants      2 of 3 items passed, 761 s
+         control: 70 % (at least 70), 14 of 20 caught (1 others proved
+         equivalent, 1 set aside)
+         all: 93.333 % (at least 85), 28 of 30 caught
+
+The control miss of the earlier draws is gone, and its pending row is
+removed. The six control survivors are all of the kinds in the table above
+(multiplier stage reset, feeder ``running``, sum load, ``finish_count`` and
+``finish_held`` twice). The draw rests on the bar exactly.

@@ -10,8 +10,8 @@ module scu_tb;
   localparam real FABRIC_PERIOD_NS    = 2.0;
   localparam real FABRIC_PHASE_NS     = 0.37;  // keeps fabric_clk edges off the core_clk grid
   localparam real AHB_DRIVE_DELAY_NS  = 0.2;
-  localparam int  CORE_RESET_SETTLE   = 5;     // core_clk edges a port may take to answer core_rst_n
-  localparam int  FABRIC_RESET_SETTLE = 3;     // fabric_clk edges the slave may take to answer fabric_rst_n
+  localparam int  POWER_UP_EDGES      = 9;     // core_clk edges before the first reset has acted
+  localparam real EDGE_MARGIN_NS      = 0.05;  // a reset change closer to an edge may miss it
   localparam int  MAX_ERRORS          = 20;
   localparam int  MAX_IN_BEATS        = 512;
   localparam int  MAX_OUT_BEATS       = 13;
@@ -71,6 +71,7 @@ module scu_tb;
     logic [31:0] rdata;
     bit          error;
     access_t     access;
+    int          wait_states;
   } ahb_response_t;
 
   // --------------------------------------------------------------------------
@@ -179,6 +180,13 @@ module scu_tb;
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
+
+  function automatic void set_core_period(input real period_ns);
+    core_period_ns = period_ns;
+    reset_min_ns = 16.0 * period_ns;
+    if (reset_min_ns < 4.0 * FABRIC_PERIOD_NS)
+      reset_min_ns = 4.0 * FABRIC_PERIOD_NS;
+  endfunction
 
   function automatic real core_phase(input real time_ns);
     real since_rise;
@@ -317,12 +325,14 @@ module scu_tb;
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
-  bit irq_enable_shadow  = 1'b0;
-  int irq_grace          = 0;
-  int core_reset_edges   = 0;
+  bit  irq_enable_shadow = 1'b0;
+  int  irq_grace         = 0;
+  int  core_reset_edges  = 0;
+  real core_fall_time    = 0.0;
 
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
+    core_fall_time = $realtime;
     disarm_case();
     status_event((busy_level == LEVEL_CLEAR) ? LEVEL_CLEAR : LEVEL_UNSURE, LEVEL_UNSURE);
   endtask
@@ -337,7 +347,6 @@ module scu_tb;
     instance_owned    = 1'b0;
     done_owed         = 1'b0;
     irq_enable_shadow = 1'b0;
-    irq_grace         = FABRIC_RESET_SETTLE + 2;
     status_event(LEVEL_UNSURE, LEVEL_UNSURE);
   endtask
 
@@ -353,6 +362,23 @@ module scu_tb;
     fabric_release_time = $realtime;
     status_event(LEVEL_UNSURE, LEVEL_UNSURE);
   endtask
+
+  // STATUS.CORE_RESET is set at every fabric_clk edge with core_rst_n low
+  function automatic bit core_reset_at_edge();
+    return !core_rst_n && $realtime - core_fall_time >= EDGE_MARGIN_NS;
+  endfunction
+
+  // The slave performs no transfer from the fall of fabric_rst_n to the
+  // second fabric_clk edge after its rise
+  function automatic bit fabric_held();
+    return fabric_reset_edges > 0 || fabric_release_edges < 3;
+  endfunction
+
+  function automatic string fabric_reset_edge();
+    if (fabric_reset_edges > 0)
+      return $sformatf("fabric_clk edge %0d after fabric_rst_n fell", fabric_reset_edges);
+    return $sformatf("fabric_clk edge %0d after fabric_rst_n rose", fabric_release_edges);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Table and result streams
@@ -422,7 +448,6 @@ module scu_tb;
   endfunction
 
   always @(posedge core_clk) begin : core_stream
-    bit           settle;
     bit           beat_due;
     bit           last;
     logic [127:0] expected;
@@ -431,14 +456,14 @@ module scu_tb;
       core_reset_edges++;
     else
       core_reset_edges = 0;
-    settle = !core_rst_n && core_reset_edges <= CORE_RESET_SETTLE;
 
-    if (checking && !settle && !bench_over) begin
+    if (checking && !bench_over) begin
       // Ports held in reset
       if (!core_rst_n && din_ready)
-        fail("din_ready high during core reset");
+        fail($sformatf("din_ready high at core_clk edge %0d after core_rst_n fell", core_reset_edges));
       if (!core_rst_n && dout_valid)
-        fail("dout_valid high during core reset");
+        fail($sformatf("dout_valid high at core_clk edge %0d after core_rst_n fell (dout_last %0d)", core_reset_edges,
+                       dout_last));
 
       // Table stream
       beat_due = armed && din_accepted < in_beats;
@@ -517,17 +542,16 @@ module scu_tb;
   int irq_rises    = 0;
 
   always @(posedge fabric_clk) begin : fabric_monitor
-    bit settle;
-
-    settle = !fabric_rst_n && fabric_reset_edges <= FABRIC_RESET_SETTLE;
     if (irq_grace > 0)
       irq_grace--;
 
-    if (checking && !settle && !bench_over) begin
+    if (checking && !bench_over && fabric_held()) begin
+      if (!hreadyout || hresp || irq)
+        fail($sformatf("hreadyout=%0d hresp=%0d irq=%0d at %s, expected 1, 0 and 0", hreadyout, hresp, irq,
+                       fabric_reset_edge()));
+    end else if (checking && !bench_over) begin
       if (!ahb_active && (!hreadyout || hresp))
         fail($sformatf("slave drives hreadyout=%0d hresp=%0d with no transfer in its data phase", hreadyout, hresp));
-      if (!fabric_rst_n && irq)
-        fail("irq high during fabric reset");
       if (irq && irq_grace == 0 && !irq_free && !irq_enable_shadow)
         fail("irq high while IRQ_ENABLE.DONE is clear");
       if (irq && irq_grace == 0 && !irq_free && !done_owed)
@@ -608,7 +632,7 @@ module scu_tb;
     case (access)
       ACCESS_PERFORMED: return "performed";
       ACCESS_SKIPPED:   return "not performed";
-      default:          return "in the reset's settling edges";
+      default:          return "not completed";
     endcase
   endfunction
 
@@ -701,16 +725,8 @@ module scu_tb;
                      request.mask));
   endfunction
 
-  function automatic bit ahb_relaxed();
-    return !fabric_rst_n && fabric_reset_edges <= FABRIC_RESET_SETTLE;
-  endfunction
-
-  // The fabric reset ends at the second fabric_clk edge after its release.
-  // Address phases sampled before then are not performed.
   function automatic access_t access_at_edge();
-    if (ahb_relaxed())
-      return ACCESS_UNSURE;
-    if (!fabric_rst_n || fabric_release_edges < 3)
+    if (fabric_held())
       return ACCESS_SKIPPED;
     return ACCESS_PERFORMED;
   endfunction
@@ -734,7 +750,7 @@ module scu_tb;
       endcase
     end
     if (request.addr[11:2] == ADDR_CONTROL[11:2]) begin
-      if (busy_level == LEVEL_SET || core_reset_level == LEVEL_SET)
+      if (busy_level == LEVEL_SET || core_reset_level == LEVEL_SET || core_reset_at_edge())
         return LEVEL_SET;
       if (busy_level == LEVEL_CLEAR && core_reset_level == LEVEL_CLEAR)
         return LEVEL_CLEAR;
@@ -819,6 +835,7 @@ module scu_tb;
     int            max_waits;
     access_t       data_access;
     int            data_epoch;
+    bit            data_core_reset;
     bit            strict;
     int            cycles;
     int            drive_index;
@@ -844,10 +861,11 @@ module scu_tb;
       max_waits    = 0;
       data_access  = ACCESS_PERFORMED;
       data_epoch   = 0;
+      data_core_reset = 1'b0;
       cycles       = 0;
       error_first  = 1'b0;
       ahb_results  = {};
-      response     = '{rdata: '0, error: 1'b0, access: ACCESS_UNSURE};
+      response     = '{rdata: '0, error: 1'b0, access: ACCESS_UNSURE, wait_states: 0};
       for (int i = 0; i < total; i++)
         ahb_results.push_back(response);
 
@@ -871,9 +889,16 @@ module scu_tb;
         // Data phase
         if (data_slot >= 0) begin
           request = ahb_queue[data_slot];
-          if (ahb_relaxed())
-            data_access = ACCESS_UNSURE;
-          strict = data_access != ACCESS_UNSURE;
+
+          // A fabric reset cuts the transfer, and the fabric monitor judges
+          // the slave's answer
+          strict = !fabric_held();
+          if (!strict) begin
+            data_access = ACCESS_SKIPPED;
+            min_waits = 0;
+            max_waits = 0;
+          end
+
           if (request.select && request.trans[1]) begin
             if (!hreadyout && !hresp) begin
               wait_states++;
@@ -906,6 +931,7 @@ module scu_tb;
               response.rdata = hrdata;
               response.error = hresp;
               response.access = data_access;
+              response.wait_states = wait_states;
               ahb_results[data_slot] = response;
               completed = 1'b1;
               if (strict)
@@ -913,8 +939,12 @@ module scu_tb;
               if (strict && data_access == ACCESS_PERFORMED)
                 check_judged_response(request, wait_states, hresp);
               if (data_access == ACCESS_PERFORMED && !request.write && well_formed(request) &&
-                  request.addr == ADDR_STATUS && !hresp)
+                  request.addr == ADDR_STATUS && !hresp) begin
+                if (data_core_reset && !hrdata[1])
+                  fail($sformatf("STATUS read 0x%08x with CORE_RESET clear, core_rst_n low at its address phase (%s)",
+                                 hrdata, (ahb_note == "") ? "register read" : ahb_note));
                 learn_status(hrdata, data_epoch);
+              end
               if (data_access == ACCESS_PERFORMED && request.write && request.size == HSIZE_WORD)
                 note_write(request.addr, request.wdata, hresp);
             end
@@ -926,6 +956,7 @@ module scu_tb;
               response.rdata = '0;
               response.error = 1'b0;
               response.access = data_access;
+              response.wait_states = 0;
               ahb_results[data_slot] = response;
               completed = 1'b1;
             end else begin
@@ -937,7 +968,7 @@ module scu_tb;
             data_slot = -1;
             error_first = 1'b0;
           end
-        end else if (!ahb_relaxed() && (!hreadyout || hresp)) begin
+        end else if (!fabric_held() && (!hreadyout || hresp)) begin
           fail($sformatf("slave drives hreadyout=%0d hresp=%0d with no transfer in its data phase", hreadyout, hresp));
         end
 
@@ -947,6 +978,7 @@ module scu_tb;
           address_slot = -1;
           data_access = access_at_edge();
           data_epoch = status_epoch;
+          data_core_reset = core_reset_at_edge();
           wait_states = 0;
           min_waits = wait_states_min(ahb_queue[data_slot], data_access);
           max_waits = wait_states_max(ahb_queue[data_slot], data_access);
@@ -1120,7 +1152,7 @@ module scu_tb;
     checking = 1'b0;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    core_cycles(CORE_RESET_SETTLE + 4);
+    core_cycles(POWER_UP_EDGES);
     checking = 1'b1;
     core_cycles(16);
     #(0.21);
@@ -1680,7 +1712,6 @@ module scu_tb;
   // --------------------------------------------------------------------------
   // Transfers while fabric_rst_n is low complete with OKAY and do nothing
   task automatic transfers_in_fabric_reset();
-    fabric_cycles(FABRIC_RESET_SETTLE + 1);
     push_write(ADDR_NUM_VARS, 32'h5);
     push_write(ADDR_IRQ_ENABLE, 32'h1);
     push_write(ADDR_SEED0, 32'h1);
@@ -2014,6 +2045,143 @@ module scu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: reset_ports
+  // --------------------------------------------------------------------------
+  // Every port is checked at each edge from the fall of its reset on, by the
+  // stream and fabric monitors
+  task automatic hold_then_release_core(input string what);
+    #(core_fall_time + reset_min_ns - $realtime);
+    core_reset_release();
+    do_recover(what);
+    reg_check(ADDR_IRQ_STATUS, 32'h0, ALL_BITS, what);
+  endtask
+
+  // Core reset a third of a period after the fourth table beat
+  task automatic cut_table_stream(input string what);
+    do_load("n08");
+    do_configure();
+    start_case();
+    wait (din_accepted >= 4 || !armed || bench_over);
+    #(core_period_ns / 3.0);
+    core_reset_assert();
+    hold_then_release_core(what);
+  endtask
+
+  // Core reset a third of a period after the first result beat, with the
+  // rest of the instance waiting in the result FIFO
+  task automatic cut_result_stream();
+    ready_mode = READY_LOW;
+    do_load("n04");
+    do_configure();
+    start_case();
+    wait_din(in_beats);
+    core_cycles(400);
+    ready_mode = READY_HIGH;
+    wait (dout_accepted >= 1 || !armed || bench_over);
+    #(core_period_ns / 3.0);
+    core_reset_assert();
+    hold_then_release_core("core reset after the first result beat");
+  endtask
+
+  // Fabric reset a quarter period after the address phase of the first
+  // write, with more transfers queued behind it
+  task automatic cut_transfer(input logic [11:0] addr, input string what);
+    fabric_align();
+    fork
+      begin
+        push_write(addr, 32'h5, addr != ADDR_NUM_VARS);
+        push_write(ADDR_CONTROL, 32'h1);
+        push_read(ADDR_STATUS, 32'h0);
+        push_write(ADDR_UNUSED, ALL_BITS);
+        ahb_execute(what);
+      end
+      begin
+        #(1.25 * FABRIC_PERIOD_NS);
+        fabric_reset_assert();
+        #(reset_min_ns);
+        fabric_reset_release();
+      end
+    join
+    fabric_cycles(4);
+    do_fabric_reset_values();
+    do_wait_idle(what);
+  endtask
+
+  task automatic start_in_core_reset(input real phase_ns, input bit second_edge);
+    int    last;
+    string note;
+
+    fabric_align();
+    fork
+      begin
+        #(phase_ns);
+        core_reset_assert();
+      end
+    join_none
+    if (second_edge)
+      push_read_any(ADDR_STATUS);
+    push_write(ADDR_CONTROL, 32'h1, 1'b1);
+    note = $sformatf("core_rst_n fell %.2f ns after fabric_clk edge 0, START at edge %0d", phase_ns, 1 + second_edge);
+    ahb_execute(note);
+    last = ahb_results.size() - 1;
+    $display("TRIAL %s, fall %.2f ns after a core_clk edge: %s after %0d wait states", note,
+             core_phase(core_fall_time), response_name(ahb_results[last].error), ahb_results[last].wait_states);
+    hold_then_release_core(note);
+  endtask
+
+  task automatic test_reset_ports();
+    real phases [5];
+
+    do_power_up();
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    full_rate_check = 1'b1;
+
+    // Table stream at both core_clk rates
+    cut_table_stream("core reset after the fourth table beat");
+    set_core_period(2.0);
+    core_cycles(2);
+    cut_table_stream("core reset after the fourth table beat, 500 MHz");
+    set_core_period(1.0);
+    core_cycles(2);
+
+    // Result stream with the FIFO full
+    cut_result_stream();
+
+    // Transfers cut by a fabric reset
+    cut_transfer(ADDR_NUM_VARS, "fabric reset in the wait state of a NUM_VARS write");
+    cut_transfer(12'h100, "fabric reset in the first ERROR cycle");
+
+    // irq set when fabric_rst_n falls
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    do_load("n01");
+    do_configure();
+    start_case();
+    do_wait_done();
+    for (int i = 0; i < 20 && !irq; i++)
+      fabric_cycles(1);
+    if (!irq)
+      fail("irq low after n01 finished with IRQ_ENABLE.DONE set");
+    fabric_align();
+    #(0.25 * FABRIC_PERIOD_NS);
+    fabric_reset_assert();
+    #(reset_min_ns);
+    fabric_reset_release();
+    fabric_cycles(4);
+    do_fabric_reset_values();
+
+    // START at the first and second fabric_clk edge after core_rst_n falls
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    do_load("n02");
+    do_configure();
+    phases = '{0.1, 0.55, 1.0, 1.45, 1.9};
+    foreach (phases[i]) begin
+      start_in_core_reset(phases[i], 1'b0);
+      start_in_core_reset(phases[i], 1'b1);
+    end
+    do_run("n02");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   initial begin
@@ -2023,9 +2191,7 @@ module scu_tb;
     $timeformat(-9, 2, " ns", 12);
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.0;
-    reset_min_ns = 16.0 * core_period_ns;
-    if (reset_min_ns < 4.0 * FABRIC_PERIOD_NS)
-      reset_min_ns = 4.0 * FABRIC_PERIOD_NS;
+    set_core_period(core_period_ns);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -2060,6 +2226,7 @@ module scu_tb;
       "both_resets":   test_both_resets();
       "reset_min":     test_reset_min();
       "reset_release": test_reset_release();
+      "reset_ports":   test_reset_ports();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -105,7 +105,8 @@ module control_tb;
     .num_vars     (num_vars),
     .seeds        (seeds),
     .core_busy    (fabric_core_busy),
-    .core_reset   (fabric_core_reset)
+    .core_reset   (fabric_core_reset),
+    .core_rst_n   (core_rst_n)
   );
 
   scu_cdc u_cdc (
@@ -178,7 +179,8 @@ module control_tb;
     .num_vars     (),
     .seeds        (),
     .core_busy    (solo_busy),
-    .core_reset   (solo_core_reset)
+    .core_reset   (solo_core_reset),
+    .core_rst_n   (1'b1)
   );
 
   // --------------------------------------------------------------------------
@@ -478,7 +480,9 @@ module control_tb;
         end else begin
           data_slot.got_resp = hresp ? ERROR : OKAY;
           data_slot.got_data = hrdata;
-          if (hresp != first_error) begin
+          // A fabric reset ends a transfer with OKAY, even in its first ERROR
+          // cycle (Interface 6.3)
+          if (hresp != first_error && fabric_rst_sync_n) begin
             fail("ERROR response without its first cycle");
           end
           if (data_slot.write && data_slot.addr == ADDR_CONTROL && data_slot.data[0] && !hresp && fabric_rst_sync_n) begin

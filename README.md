@@ -48,7 +48,7 @@ latest measured figure, with the run that measured it.
 | Top size (synthesis) | about 18,000 cells, at most 36,000 | 38,640 cells, over the planned ceiling | runs/top.rst run 10 |
 | Coverage, both levels | 90% lines and branches | 100% and 100% | signoff --only coverage, 9d8f374 |
 | Tile mutants | 85% all, 70% control | 100%, 90% | runs/tile_6.rst, and 30 of 30, 18 of 20 in run tile 8 |
-| Top mutants | 85% all, 70% control | 93.3%, 65%, control not met | make ci in a clean clone, 2fe0b45; survivors in runs/mutants_top.rst |
+| Top mutants | 85% all, 70% control | 93.3%, 70% | make ci in a clean clone, 8835885; survivors in runs/mutants_top.rst |
 | Tile utilization | 58% | 57.9% at the floorplan, 62.7% routed with tree and hold buffers | make check-floorplan and runs/tile_8.rst, 9f4c85c |
 | SLVT share | <= 28% | 0% at both levels | runs/tile_6.rst |
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
@@ -291,8 +291,8 @@ Open:
   +12.5 ps; its four-state and scan simulations and the floorplan check
   pass. runs/signoff.csv holds its figures for scu_tile, and run 30's for
   scu.
-- Top control mutants stand at 65% against 70% (signoff/pending,
-  runs/mutants_top.rst).
+- Top control mutants stand at 70% against 70% on the draw of the reset
+  mend's RTL (runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
   specification sets as its ceiling, but within sign-off's size bar.
 - The own checks and simulations failed on their bad inputs on placed and
