@@ -277,8 +277,9 @@ include tests/sim/sim.mk
 SIGNOFF_FINAL := XSIM_TILE_NETLIST=$(BUILD)/scu_tile/final.v XSIM_TOP_NETLIST=$(BUILD)/scu/final.v \
                  SCAN_TILE_DB=$(BUILD)/scu_tile/final.odb SCAN_TOP_DB=$(BUILD)/scu/final.odb
 
-SIGNOFF_OWN := check-floorplan check-floorplan-bad check-flat-timing check-skew check-physical \
-               check-pins-top check-own-bad xsim-tile xsim-top xsim-bad scan-tile scan-top scan-bad
+SIGNOFF_OWN := check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
+               check-flat-timing check-skew check-physical check-pins-top check-own-bad \
+               xsim-tile xsim-top xsim-bad scan-tile scan-top scan-bad
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:

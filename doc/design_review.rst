@@ -42,8 +42,8 @@ target.
      - ``sum_i`` passes through the hop's modular adder into the tile's only
        sum register. Its input budget covers the channel and the adder, and
        neighbour-tile skew on chain and command hops is held within 30 ps.
-     - Flat timing of every chain hop at SS (setup) and FF (hold), not yet
-       run. The sequencer's assertion that each chain end becomes valid 4
+     - Flat timing of every chain hop at SS (setup and hold) and FF
+       (hold), make check-flat-timing. The sequencer's assertion that each chain end becomes valid 4
        hops after the far tile's last accumulation, in every bench run.
    * - 3
      - With r = d = A_lo = p - 1 (Montgomery form) the fold's reduced value

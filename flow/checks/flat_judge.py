@@ -13,7 +13,8 @@ from pathlib import Path
 SKEW_MAX_PS = 100.0
 NEIGHBOUR_SKEW_MAX_PS = 30.0
 
-CHECK_OF_CORNER = {"ss": "setup", "ff": "hold"}
+# Hold is judged at SS as well as at FF, since the core_clk skew grows at SS
+CHECKS_OF_CORNER = {"ss": ("setup", "hold"), "ff": ("hold",)}
 SKEWED_KINDS = ("chain", "command")
 HOPS_EXPECTED = 20
 
@@ -72,7 +73,7 @@ class Session:
         elif kind == "hop":
             self.hops[fields[0]] = tuple(fields[1:])
         elif kind == "hop_path":
-            self.hop_paths[fields[0]] = (fields[1], float(fields[2]), fields[3], fields[4])
+            self.hop_paths[fields[0], fields[1]] = (float(fields[2]), fields[3], fields[4])
         elif kind == "hop_register":
             self.hop_registers[fields[0]][fields[1]].append(fields[2])
         elif kind == "falling_edge":
@@ -122,15 +123,16 @@ def judge_timing(session, verdict):
                      f"{loadless} drivers without a load",
                      session.unannotated)
 
-    check = CHECK_OF_CORNER.get(session.corner)
-    if check is None:
+    checks = CHECKS_OF_CORNER.get(session.corner)
+    if checks is None:
         verdict.line(False, f"flat timing {session.label}: the corner is timed for skew alone")
         return
-    if check not in session.worst:
-        verdict.line(False, f"flat {check} {session.label}: no worst path")
-        return
-    slack, start, end = session.worst[check]
-    verdict.line(slack >= 0, f"flat {check} {session.label}: worst {slack:+.1f} ps, {start} to {end}")
+    for check in checks:
+        if check not in session.worst:
+            verdict.line(False, f"flat {check} {session.label}: no worst path")
+            continue
+        slack, start, end = session.worst[check]
+        verdict.line(slack >= 0, f"flat {check} {session.label}: worst {slack:+.1f} ps, {start} to {end}")
     if session.unclocked:
         verdict.line(False, f"clocked registers {session.label}: {len(session.unclocked)} register "
                             "clock pins get no clock, so their paths are not timed", session.unclocked)
@@ -140,15 +142,17 @@ def judge_timing(session, verdict):
     if len(session.hops) != HOPS_EXPECTED:
         verdict.line(False, f"hops {session.label}: {len(session.hops)} listed, {HOPS_EXPECTED} expected")
     for name, (kind, launch_tile, capture_tile) in session.hops.items():
-        if name not in session.hop_paths:
-            verdict.line(False, f"hop {name} {check} {session.label}: no path")
-            continue
-        _, slack, start, end = session.hop_paths[name]
-        if not start.startswith(launch_tile + "/") or not end.startswith(capture_tile + "/"):
-            verdict.line(False, f"hop {name} {check} {session.label}: the worst path runs "
-                                f"from {start} to {end}, not from {launch_tile} to {capture_tile}")
-            continue
-        verdict.line(slack >= 0, f"hop {name} {check} {session.label}: {slack:+.1f} ps ({kind}, {start} to {end})")
+        for check in checks:
+            if (name, check) not in session.hop_paths:
+                verdict.line(False, f"hop {name} {check} {session.label}: no path")
+                continue
+            slack, start, end = session.hop_paths[name, check]
+            if not start.startswith(launch_tile + "/") or not end.startswith(capture_tile + "/"):
+                verdict.line(False, f"hop {name} {check} {session.label}: the worst path runs "
+                                    f"from {start} to {end}, not from {launch_tile} to {capture_tile}")
+                continue
+            verdict.line(slack >= 0,
+                         f"hop {name} {check} {session.label}: {slack:+.1f} ps ({kind}, {start} to {end})")
 
 
 def judge_skew(session, verdict):

@@ -169,10 +169,14 @@ worst_slack -max
 # ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
-# Setup is judged at the slow corner and hold at the fast one. The typical
-# session serves the skew alone.
-array set check_of {ss setup ff hold}
+# Setup is judged at the slow corner and hold at both, since the core_clk
+# skew grows at the slow corner. The typical session serves the skew alone.
+array set checks_of {ss {setup hold} ff hold}
 array set delay_of {setup max hold min}
+set checks {}
+if {[info exists checks_of($corner)]} {
+  set checks $checks_of($corner)
+}
 
 proc path_row {kind name check path_end} {
   row $kind $name $check [ps [get_property $path_end slack]] \
@@ -180,8 +184,7 @@ proc path_row {kind name check path_end} {
     [get_full_name [get_property $path_end endpoint]]
 }
 
-if {[info exists check_of($corner)]} {
-  set check $check_of($corner)
+foreach check $checks {
   set worst [find_timing_paths -path_delay $delay_of($check) -group_path_count 1 -sort_by_slack]
   if {![llength $worst]} {
     puts "FAIL flat timing: no $check path in mode $mode"
@@ -224,7 +227,7 @@ foreach hop $hops {
 
   # OpenSTA found no path through both hierarchical pins of one net, so a hop
   # is timed through its input pins, which the launch tile alone drives.
-  if {[info exists check]} {
+  foreach check $checks {
     set found [find_timing_paths -through $inputs -path_delay $delay_of($check) \
                  -group_path_count 1 -sort_by_slack]
     if {![llength $found]} {

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flat_slow_hop_late_tile.tcl : slow chain hop and late tile clock
+# flat_slow_hop_late_tile.tcl : slow hop, late tile, late capture at SS
 # ----------------------------------------------------------------------------
 
 proc leaf_pins {net direction} {
@@ -29,6 +29,37 @@ foreach load [leaf_pins u_tile_r1c3/core_clk input] {
     foreach side {min max} {
       set_assigned_delay -net -$edge -$side -from $driver -to $load \
         [expr {[get_property $wire delay_${side}_$edge] + 200}]
+    }
+  }
+}
+
+# At SS alone, core_clk reaches the registers behind u_tile_r0c1's command
+# inputs 300 ps late, so hop cmd_r0_c0_c1 misses hold at SS and not at FF.
+# The clock pins are found as the session finds a hop's capture registers.
+if {$corner eq "ss"} {
+  set clock_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  set capture_cells [get_fanout -from [get_pins u_tile_r0c1/cmd_i_*] -flat -endpoints_only -only_cells]
+  foreach cell $capture_cells {
+    foreach load [get_pins -of_objects $cell] {
+      if {![dict exists $clock_pins [get_full_name $load]]} {
+        continue
+      }
+      set leaf {}
+      foreach pin [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"] {
+        if {![get_property $pin is_hierarchical]} {
+          lappend leaf $pin
+        }
+      }
+      set wire [get_timing_edges -from $leaf -to $load]
+      foreach edge {rise fall} {
+        foreach side {min max} {
+          set_assigned_delay -net -$edge -$side -from $leaf -to $load \
+            [expr {[get_property $wire delay_${side}_$edge] + 300}]
+        }
+      }
     }
   }
 }

@@ -75,8 +75,10 @@ tile and on the synthesized top.
     make signoff
 
 builds both levels to GDS, runs `signoff run` on the tile and then on the
-top, and then the project's own checks: the floorplan check, flat timing
-across the hierarchy and core_clk skew in OpenSTA, tile utilization, SLVT
+top, and then the project's own checks: the floorplan checks of the placed
+tile and of the placed and routed top (keep-out, port edges, tile
+orientation, routing layers), flat timing across the hierarchy (setup at
+SS, hold at SS and FF) and core_clk skew in OpenSTA, tile utilization, SLVT
 share and channel widths, top-level pin alignment, the four-state reset
 simulation and the scan shift simulation, each with its bad inputs. It takes
 hours and runs outside CI; `make signoff SIGNOFF_ARGS=--record` also
