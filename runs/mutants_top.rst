@@ -7,7 +7,7 @@ Mutant runs of the top level
 ==============================
 
 ``signoff run signoff/scu.toml --only mutants`` draws 30 mutants over all
-modules and 20 more in control logic, and runs the eleven bench runs on
+modules and 20 more in control logic, and runs every bench run on
 each. The tile's own draw (``signoff/scu_tile.toml``) caught 30 of 30 and
 18 of 20 (90%, bar 70%). The top's draw caught every mutant of the first
 draw but only 12 of 20 control mutants with the RTL of commit c2fe1f0, and

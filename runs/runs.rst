@@ -84,6 +84,14 @@ files the run used.
    33   scu       glob. route  6b4155c       -58.2     -1,512.5    +4.2     0         n/a     n/r     n/r
    33   scu       det. route   6b4155c (36)  -144.2    -10,344.3   -37.0    n/a       4,714   n/r     n/r
    33   scu       ECO          6b4155c (37)  -7.1      -7.1        +10.0    n/a       n/r     n/r     n/r
+   11   scu_tile  sign-off     6b4155c (38)  +19.6     0.0         +12.5    0         0       n/r     n/r
+   33r  scu       glob. route  3261c19 (39)  -58.2     -1,512.5    +4.2     0         n/a     n/r     n/r
+   34a  scu       placement    8835885       -99.9     -27,786.4   +9.4     n/a       n/a     54,573  70,043 (71.8%)
+   34a  scu       tree         8835885       -116.6    -65,437.6   +9.2     n/a       n/a     60,665  70,696 (72.5%)
+   34a  scu       glob. route  8835885 (40)  -142.6    n/r         -140.8   n/r       n/a     n/r     n/r
+   34b  scu       placement    (41)          -99.9     -27,678.8   +9.4     n/a       n/a     n/r     n/r
+   34b  scu       tree         (41)          -116.6    -65,343.5   +9.2     n/a       n/a     n/r     n/r
+   34b  scu       glob. route  (41) (40)     -86.4     n/r         -81.2    n/r       n/a     n/r     n/r
    ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -173,7 +181,14 @@ stage's setup repair routed from the guides; SIGNOFF PASS (tile_10.rst). (36) th
 stage's two passes, figures on the ECO stage's extraction of it with
 din_valid's hold cell out. (37) the ECO stage's edits, on its own
 parasitics (extraction with estimates for changed nets), before its
-routing, which had not ended when this table was written (top_33.rst).
+routing, which had not ended when this table was written (top_33.rst). (38) run tile 11, the tile rebuilt
+by make from an empty build folder on a new machine; every figure equals
+run tile 10's (top_34.rst). (39) run 33's flow and RTL rebuilt in a work
+tree of their own on run tile 11's views, to global routing; it repeats
+run 33. (40) the stage stopped in legalization after its hold repair
+(DPL-0036); setup is after its setup repair and hold before its hold
+repair. (41) 8835885 with the reset gates set at their pins at placement,
+as committed with top_34.rst.
 
 2 Records
 =========
@@ -199,5 +214,7 @@ port, in ``tile_8.rst``; run 31, the top rebuilt on run tile 8, in
 ``top_32.rst``; run tile 9, the tile's valid register clocked with its
 data, in ``tile_9.rst``; run tile 10, the tile at make's defaults with
 the ECO stage's setup repair, in ``tile_10.rst``; run 33, the top rebuilt
-on run tile 10 with the current flow, in ``top_33.rst``. The figures of
+on run tile 10 with the current flow, in ``top_33.rst``; run tile 11, run
+33's repetition and run 34, the top with the reset mend to global routing,
+in ``top_34.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

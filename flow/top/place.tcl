@@ -73,6 +73,66 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # ----------------------------------------------------------------------------
+# Reset gates at their ports
+# ----------------------------------------------------------------------------
+# fabric_rst_n reaches hreadyout, hresp and irq through one gate each, within
+# the 100 ps that its 1 ns bound leaves after their 900 ps output budget.
+# Global placement pulls the port buffers and gates towards the slave, so the
+# input buffer, each gate and each output buffer are set at their pins before
+# legalization, in the group of the region that holds the pin.
+proc pin_location {port} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {port} {
+  return [[[ord::get_db_block] findBTerm $port] getNet]
+}
+
+proc place_at_pin {inst port} {
+  lassign [pin_location $port] x y
+  $inst setLocation $x $y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set group [lindex [$region getGroups] 0]
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+        return
+      }
+    }
+  }
+}
+
+proc input_net_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [net_driver [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
+set reset_inputs {}
+foreach iterm [[port_net fabric_rst_n] getITerms] {
+  lappend reset_inputs [$iterm getInst]
+}
+foreach inst $reset_inputs {
+  place_at_pin $inst fabric_rst_n
+}
+foreach port {hreadyout hresp irq} {
+  set buffer [net_driver [port_net $port]]
+  set gate [input_net_driver $buffer]
+  place_at_pin $buffer $port
+  if {$gate ne ""} {
+    place_at_pin $gate $port
+  }
+  puts "Reset gate at $port: [$buffer getName], [expr {$gate eq "" ? "none" : [$gate getName]}]"
+}
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 legalize_cells

@@ -12,20 +12,21 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 ![Routed top, run 31, from its GDS](runs/scu_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
-(`SIGNOFF PASS scu_tile`, run tile 10, runs/tile_10.rst: setup +19.6 ps
-at SS, hold +12.5 ps at FF), built by make at its defaults with the chain's
-sum_o_valid register clocked with its data registers and the ECO stage's
-setup repair. Run 33 of the top (runs/top_33.rst) is built by make on run
-tile 10 with the current flow; its ECO stage's edits read setup -7.1 ps at
-SS (the din_valid port into the ingress data gate's enable) and hold +10.0
-ps at FF on the stage's parasitics, and its routing had not ended when
-this was written. The top has a GDS (run 31, runs/top_31.rst, on run tile 8) that is not clean: its partial sign-off reads setup -437.8 ps at
-SS, hold -5.4 ps at FF, 2 LVS shorts at the router's 3 violations, and
-slew, port skew and clock slew misses. Run 30 (runs/top_30.rst), the last
-whole `signoff run` of the top, read setup -15.3 ps at SS. Run 32
-(runs/top_32.rst) repeats the ECO stage on run 31's route stage with
-estimated new nets; its routed result is not yet written. The misses and
-the own checks are listed in Status.
+(`SIGNOFF PASS scu_tile`, run tile 10, runs/tile_10.rst: setup +19.6 ps at
+SS, hold +12.5 ps at FF); run tile 11 rebuilt it from an empty build folder
+with the same figures. From commit 8835885 on, the raw resets gate the
+handshake outputs and the slave refuses a START at once after core_rst_n
+falls (Interface 6.1). The top with that RTL has no routed layout yet: run
+34 (runs/top_34.rst) stopped at global routing, where the legalization
+after hold repair found no room for the sequencer's hold buffers. The
+latest routed top, run 31 (runs/top_31.rst, on run tile 8), is of the RTL
+before the mend and is not clean: its partial sign-off reads setup -437.8
+ps at SS, hold -5.4 ps at FF, 2 LVS shorts at the router's 3 violations,
+and slew, port skew and clock slew misses. Run 30 (runs/top_30.rst), the
+last whole `signoff run` of the top, read setup -15.3 ps at SS. Run 33
+(runs/top_33.rst) is the same RTL built by make with the current flow up
+to its ECO stage's edits; its routed result was lost with its build
+folder. The misses and the own checks are listed in Status.
 
 ## Targets and results
 
@@ -115,7 +116,7 @@ report, a review finding or a failing test.
 
 Closed: specification, interface and design review, the reference model,
 the full RTL at both levels, unit benches, the top-level bench with all
-eleven runs passing at both levels and 100% line and branch coverage, scan
+twelve runs passing at both levels and 100% line and branch coverage, scan
 chains stitched by location at both levels, and the tile from synthesis to
 GDS with `SIGNOFF PASS`.
 
@@ -293,6 +294,18 @@ Open:
   +12.5 ps; its four-state and scan simulations and the floorplan check
   pass. runs/signoff.csv holds its figures for scu_tile, and run 30's for
   scu.
+- Run 34 (runs/top_34.rst) is the top with the reset mend, built by make
+  from an empty build folder on run tile 11. Its placement now sets the
+  fabric reset's port gates at their pins, so that their 100 ps inside the
+  macro is met (+5.5 ps at placement; -37.3 ps before). Its clock tree
+  stage repaired setup to +10.1 ps, but the hold repair and legalization
+  after it left -116.6 ps at SS, and the global route stage stopped in
+  legalization after its hold repair (DPL-0036, 444 cells), with hold
+  -81.2 ps at FF on the tiles' sums into the sequencer. Run 33's flow and
+  RTL rebuilt on the same machine repeat run 33 exactly, so the change of
+  outcome follows the 13-cell change of the netlist. The top's Liberty
+  views are now written without the port driver (compared on the placed
+  top in runs/top_34.rst); the routed top's views are not written yet.
 - Top control mutants stand at 70% against 70% on the draw of the reset
   mend's RTL (runs/mutants_top.rst).
 - The top's synthesized netlist has 38,640 cells, over the 36,000 that the
