@@ -185,9 +185,9 @@ routing, which had not ended when this table was written (top_33.rst). (38) run 
 by make from an empty build folder on a new machine; every figure equals
 run tile 10's (top_34.rst). (39) run 33's flow and RTL rebuilt in a work
 tree of their own on run tile 11's views, to global routing; it repeats
-run 33. (40) the stage stopped in legalization after its hold repair
-(DPL-0036); setup is after its setup repair and hold before its hold
-repair. (41) 8835885 with the reset gates set at their pins at placement,
+run 33. (40) the stage stopped in its hold repair, which found no room
+for its buffers (DPL-0036); setup is after its setup repair and hold
+before its hold repair. (41) 8835885 with the reset gates set at their pins at placement,
 as committed with top_34.rst.
 
 2 Records

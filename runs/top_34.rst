@@ -22,7 +22,8 @@ setup +19.6 ps at SS and hold +12.5 ps at FF. runs/signoff.csv did not
 change.
 
 The run did not reach detailed routing. Both of its starts stopped in the
-global route stage's legalization after hold repair.
+global route stage's hold repair, whose own placement of its buffers
+failed.
 
 2 Stages
 ========
@@ -44,8 +45,8 @@ Run    Stage           Result
                        hold +9.2 ps at FF
 34a    global route    setup -173.1 ps before repair, -142.6 ps after (din_valid
                        to u_icg_copy1/ENA); hold -140.8 ps at FF on 2,464
-                       endpoints; legalization after hold repair failed
-                       (DPL-0036, 524 cells)
+                       endpoints; the hold repair's placement of its buffers
+                       failed (DPL-0036, 524 cells)
 34b    placement       301 s; setup -99.9 ps, the reset paths met (+5.5 ps on
                        hresp)
 34b    clock tree      258 s; setup repaired to +10.1 ps, then 3,880 hold
@@ -53,8 +54,8 @@ Run    Stage           Result
                        +9.2 ps at FF
 34b    global route    setup -86.4 ps after repair (4 endpoints), hold -81.2
                        ps at FF on 1,566 endpoints (u_sequencer.held_sums);
-                       legalization after hold repair failed (DPL-0036, 444
-                       cells)
+                       the hold repair's placement of its buffers failed
+                       (DPL-0036, 444 cells)
 =====  ==============  ==========================================================
 
 3 The reset paths at the ports
@@ -97,12 +98,12 @@ The clock tree stage repaired setup to +10.1 ps, but its hold repair (3,880
 buffers against run 33's 3,629) and the legalization after it moved cells
 up to 97.8 um, and setup fell to -116.6 ps. At global routing the hold
 misses from the tiles' sums into the sequencer (held_sums, end_sums) grew
-to -81 to -141 ps at FF, and the legalization after their repair found no
-room (DPL-0036). The sequencer stands in the control region on the west
-margin, where the repair's buffers join their loads' region. A scratch
-session that counts the global route stage's hold buffers by region and
-load was started on run 34b's clock tree database; its figures are not in
-this record.
+to -81 to -141 ps at FF, and the hold repair's placement of its buffers
+found no room (DPL-0036, raised inside repair_timing -hold). The sequencer
+stands in the control region on the west margin. A scratch session meant
+to count the stage's hold buffers by region and load, on run 34b's clock
+tree database, stopped on the same error before it counted, so where the
+buffers found no room is not known.
 
 What is not known: why the hold repair at the clock tree stage displaced
 cells so far in run 34 and not in run 33, and how much of the sequencer's
@@ -143,7 +144,10 @@ input slew either way. The views of a routed top are not written yet.
 ======
 
 * A routed top with the reset mend, then sign-off of both levels and every
-  own check on it. The global route stage's legalization must first find
-  room for the sequencer's hold buffers.
+  own check on it. The global route stage's hold repair must first find
+  room for the sequencer's hold buffers, or the tree must leave the
+  registers that capture the tiles' sums less late: leaf balancing put
+  148 delay cells ahead of the clock gates (run 33: 128), four of them
+  ahead of the sequencer's end_sums gate.
 * The clock tree stage's hold repair and legalization, which took setup
   from +10.1 to -116.6 ps.

@@ -17,8 +17,8 @@ SS, hold +12.5 ps at FF); run tile 11 rebuilt it from an empty build folder
 with the same figures. From commit 8835885 on, the raw resets gate the
 handshake outputs and the slave refuses a START at once after core_rst_n
 falls (Interface 6.1). The top with that RTL has no routed layout yet: run
-34 (runs/top_34.rst) stopped at global routing, where the legalization
-after hold repair found no room for the sequencer's hold buffers. The
+34 (runs/top_34.rst) stopped at global routing, where the hold repair
+found no room to place the sequencer's hold buffers. The
 latest routed top, run 31 (runs/top_31.rst, on run tile 8), is of the RTL
 before the mend and is not clean: its partial sign-off reads setup -437.8
 ps at SS, hold -5.4 ps at FF, 2 LVS shorts at the router's 3 violations,
@@ -300,7 +300,8 @@ Open:
   macro is met (+5.5 ps at placement; -37.3 ps before). Its clock tree
   stage repaired setup to +10.1 ps, but the hold repair and legalization
   after it left -116.6 ps at SS, and the global route stage stopped in
-  legalization after its hold repair (DPL-0036, 444 cells), with hold
+  its hold repair, which found no room for its buffers (DPL-0036, 444
+  cells), with hold
   -81.2 ps at FF on the tiles' sums into the sequencer. Run 33's flow and
   RTL rebuilt on the same machine repeat run 33 exactly, so the change of
   outcome follows the 13-cell change of the netlist. The top's Liberty
