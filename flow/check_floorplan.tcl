@@ -7,6 +7,7 @@ source $::env(LEVEL_DIR)/design.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
+source flow/checks/common.tcl
 
 set_thread_count $::env(THREADS)
 set build_dir $::env(BUILD_DIR)
@@ -19,19 +20,6 @@ if {[info exists ::env(FAULTS)]} {
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set failures 0
-
-proc verdict {name faults detail} {
-  global failures
-  if {[llength $faults]} {
-    incr failures
-    puts "FAIL $name: [llength $faults] faults"
-    foreach fault [lrange $faults 0 19] {
-      puts "     $fault"
-    }
-  } else {
-    puts "PASS $name: $detail"
-  }
-}
 
 proc area_um2 {box} {
   return [expr {[$box area] / double([[ord::get_db_block] getDbUnitsPerMicron])**2}]

@@ -16,27 +16,14 @@ set routed $::env(TOP_ROUTED)
 if {$routed ni {0 1}} {
   stop "TOP_ROUTED is '$routed', not 0 or 1"
 }
-if {![file readable $::env(TOP_ODB)]} {
-  stop "$::env(TOP_ODB) is missing"
-}
-
 source flow/common/kit.tcl
 source flow/top/design.tcl
 source flow/top/settings.tcl
 source flow/common/pins.tcl
+source flow/checks/common.tcl
 
-read_db $::env(TOP_ODB)
-puts "top $::env(TOP_ODB)"
-if {[info exists ::env(FAULTS)]} {
-  puts "Faults from $::env(FAULTS)"
-  source $::env(FAULTS)
-}
-
-set block [ord::get_db_block]
+set block [read_top_database $::env(TOP_ODB)]
 set tech  [[ord::get_db] getTech]
-if {[$block getName] ne "scu"} {
-  stop "the database holds [$block getName], not scu"
-}
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -61,19 +48,6 @@ if {![regexp {\ntop_layer\s*=\s*"(M[0-9]+)"} $limits -> top_layer]} {
 }
 
 set failures 0
-
-proc verdict {name faults detail} {
-  global failures
-  if {[llength $faults]} {
-    incr failures
-    puts "FAIL $name: [llength $faults] faults"
-    foreach fault [lrange $faults 0 19] {
-      puts "     $fault"
-    }
-  } else {
-    puts "PASS $name: $detail"
-  }
-}
 
 # Boxes are compared as {x_low y_low x_high y_high} lists, in DBU
 proc corners {box} {

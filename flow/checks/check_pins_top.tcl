@@ -7,21 +7,10 @@ proc stop {message} {
   exit 1
 }
 
-if {![file readable $::env(TOP_ODB)]} {
-  stop "$::env(TOP_ODB) is missing"
-}
-read_db $::env(TOP_ODB)
-puts "top $::env(TOP_ODB)"
-if {[info exists ::env(FAULTS)]} {
-  puts "Faults from $::env(FAULTS)"
-  source $::env(FAULTS)
-}
+source flow/checks/common.tcl
 
-set block [ord::get_db_block]
+set block [read_top_database $::env(TOP_ODB)]
 set units [$block getDbUnitsPerMicron]
-if {[$block getName] ne "scu"} {
-  stop "the database holds [$block getName], not scu"
-}
 
 array set tile_at {}
 foreach inst [$block getInsts] {

@@ -115,12 +115,8 @@ proc input_net_driver {inst} {
   return ""
 }
 
-set reset_inputs {}
 foreach iterm [[port_net fabric_rst_n] getITerms] {
-  lappend reset_inputs [$iterm getInst]
-}
-foreach inst $reset_inputs {
-  place_at_pin $inst fabric_rst_n
+  place_at_pin [$iterm getInst] fabric_rst_n
 }
 foreach port {hreadyout hresp irq} {
   set buffer [net_driver [port_net $port]]
