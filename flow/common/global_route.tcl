@@ -39,7 +39,18 @@ if {[info exists repair_scan_enable] && $repair_scan_enable} {
 }
 repair_timing -setup -setup_margin $setup_margin_ps
 if {[hold_repair_on]} {
-  repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+  # The hold repair legalizes its buffers itself, within about 27 um of
+  # where it puts them, and stops (DPL-0036) on any cell that it cannot
+  # place so. A level whose repair buffers can stand on macros or in other
+  # units' fences legalizes them first, by its own steps.
+  if {[llength [info procs before_hold_repair]]} {
+    before_hold_repair
+  }
+  # As after the tree, a hold repair that stops leaves its misses in the
+  # reports, and the stage goes on with what was repaired.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations} message]} {
+    puts "Hold repair stopped: $message"
+  }
 }
 global_route -start_incremental
 legalize_cells

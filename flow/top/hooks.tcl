@@ -76,7 +76,7 @@ proc join_buffers_to_regions {} {
     }
   }
 
-  # From global routing on, a buffer of a tree that spans several units,
+  # From the clock tree on, a buffer of a tree that spans several units,
   # which repair placed inside a region, joins that region. Left out, it
   # had to leave the region: the control unit's region is closed in by the
   # keep-out, the sponge's fence and the join's region, so legalization took
@@ -84,8 +84,12 @@ proc join_buffers_to_regions {} {
   # unit's region went 56 um to its north edge; the challenge unit's result
   # then reached the result FIFO 113 ps late (run 22). Applied at placement
   # as well, the rule kept 331 more buffers in regions, and the tree and
-  # global routing came out worse (run 23).
-  if {![grt::have_routes]} {
+  # global routing came out worse (run 23). Applied from global routing
+  # only, it let the clock tree stage's legalization take four buffers
+  # that setup repair had put on the sponge's absorb_header path, inside
+  # the sponge's fence, 49 to 55 um south to the strip: that path went from
+  # met to -92.9 ps at SS (run 34).
+  if {!([info exists ::clock_tree_built] && $::clock_tree_built) && ![grt::have_routes]} {
     return $joined
   }
   set boxes {}
@@ -276,4 +280,13 @@ proc legalize_cells {} {
     puts "Legalization within $max_displacement_um um failed ($message); retried within 200 um"
     detailed_placement -max_displacement {200 100}
   }
+}
+
+# The global route stage's slew and setup repair leave their buffers where
+# they put them until the hold repair, whose own legalization keeps them out
+# of the fences and places each within about 27 um. In run 34, 94 of them
+# stood in the sponge's fence and 11 on an SRAM, and the hold repair stopped
+# (DPL-0036 on 444 cells). They are legalized by the steps above first.
+proc before_hold_repair {} {
+  legalize_cells
 }
