@@ -72,12 +72,17 @@ reset, take one wait state.
 
 The macro has nine scan chains, eight on core_clk and one on fabric_clk,
 shifted at 100 MHz with scan_en high. The chains are stitched at placement,
-so their lengths follow from the final netlist.
+so their lengths follow from the final netlist. While the chains shift,
+only scan_out carries data: the functional outputs are not to be sampled,
+and the paths from core_rst_n and fabric_rst_n to the handshake outputs
+(din_ready, dout_valid, hreadyout, hresp, irq) are not timed in shift mode.
 
 6 Views
 =======
 
 ``make tile-views`` writes the tile's abstract LEF and its SS, TT and FF
-Liberty views, each from an OpenROAD session with only that corner loaded.
-The top's views, GDS and SPEF follow from the later stages of the flow,
-which are not built yet.
+Liberty views, each from an OpenROAD session with only that corner loaded,
+and ``make top-views`` writes the top's in the same way from the routed
+top. Both are written without a driver ahead of the inputs; the chip's
+netlist provides it. ``make handoff`` collects them with the GDS, the
+netlists, the SPEF and the constraints.

@@ -92,6 +92,13 @@ files the run used.
    34b  scu       placement    (41)          -99.9     -27,678.8   +9.4     n/a       n/a     n/r     n/r
    34b  scu       tree         (41)          -116.6    -65,343.5   +9.2     n/a       n/a     n/r     n/r
    34b  scu       glob. route  (41) (40)     -86.4     n/r         -81.2    n/r       n/a     n/r     n/r
+   12   scu_tile  sign-off     4fbd8d5 (42)  +19.6     0.0         +12.5    0         0       n/r     n/r
+   35   scu       tree         4fbd8d5       -71.6     -96.3       +9.2     n/a       n/a     60,666  70,696 (72.5%)
+   35   scu       glob. route  4fbd8d5       -76.7     -1,347.1    +4.7     0         n/a     n/r     n/r
+   35   scu       det. route   4fbd8d5 (43)  -165.3    -9,012.2    -35.0    n/a       4,997   n/r     n/r
+   35   scu       ECO          4fbd8d5 (44)  -7.6      -9.2        +10.0    n/a       n/r     n/r     n/r
+   35   scu       final        4fbd8d5       -105.5    -5,513.2    -6.1     n/a       1       n/r     n/r
+   35   scu       sign-off     (45)          -105.5    -5,514.0    -5.4     n/a       1       n/r     n/r
    ===  ========  ===========  ============  ========  ==========  =======  ========  ======  ======  ==============
 
 Cells are the placed instances, taps included. Area is the placed cell area
@@ -185,10 +192,18 @@ routing, which had not ended when this table was written (top_33.rst). (38) run 
 by make from an empty build folder on a new machine; every figure equals
 run tile 10's (top_34.rst). (39) run 33's flow and RTL rebuilt in a work
 tree of their own on run tile 11's views, to global routing; it repeats
-run 33. (40) the stage stopped in its hold repair, which found no room
-for its buffers (DPL-0036); setup is after its setup repair and hold
-before its hold repair. (41) 8835885 with the reset gates set at their pins at placement,
-as committed with top_34.rst.
+run 33. (40) the stage stopped in its hold repair, whose own legalization
+could not place 444 cells, among them the slew repair's buffers that
+stood in the sponge's fence and on an SRAM (DPL-0036; top_34.rst, section
+4); setup is after its setup repair and hold before its hold repair. (41) 8835885 with the reset gates set at their pins at placement,
+as committed with top_34.rst. (42) run tile 11's tile, unchanged (its global route
+stage rebuilt to the same database), signed off again with ``signoff run
+-j 4 --record``; SIGNOFF PASS with the same figures (top_35.rst). (43) the
+route stage's two passes, figures on the ECO stage's extraction of it with
+din_valid's hold cell out. (44) the ECO stage's edits, on its own
+parasitics, before its routing (top_35.rst). (45) ``signoff run --record`` on run 35's layout with the
+configuration and shift constraints of the commit that records it; the
+router's count in the DRC column; SIGNOFF FAIL (top_35.rst, section 5).
 
 2 Records
 =========
@@ -200,7 +215,7 @@ pictures are ``scu_tile_place.png`` (run 4), ``scu_place.png`` (the
 placement of runs 22 and 24, with the challenge unit's fence in the west
 margin and the taller stream strip under the sponge's fence; drawn by
 ``make top-image``), ``scu_tile_route.png`` (run tile 10, wires M2 to M6 from the GDS)
-and ``scu_route.png`` (run 31, wires from its GDS).
+and ``scu_route.png`` (run 35, wires from its GDS).
 Run 25, the top from global routing to GDS and its first whole sign-off
 run, is recorded in ``top_25.rst``; run 26, the top from a changed
 floorplan to GDS and its sign-off run, in ``top_26.rst``; run 27, its
@@ -216,5 +231,6 @@ data, in ``tile_9.rst``; run tile 10, the tile at make's defaults with
 the ECO stage's setup repair, in ``tile_10.rst``; run 33, the top rebuilt
 on run tile 10 with the current flow, in ``top_33.rst``; run tile 11, run
 33's repetition and run 34, the top with the reset mend to global routing,
-in ``top_34.rst``. The figures of
+in ``top_34.rst``; run 35, that top routed and signed off, and run tile
+12, the tile's sign-off repeated, in ``top_35.rst``. The figures of
 the last whole sign-off run of each level are in ``signoff.csv``.

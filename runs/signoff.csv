@@ -1,19 +1,19 @@
 name,figure,value
 scu,bench_challenge_cycles,38
 scu,bench_instance_cycles,2186
-scu,cell_area_um2,7044.44
+scu,cell_area_um2,7260.5
 scu,core_area_um2,97552.8
 scu,die_area_um2,97928.5
-scu,excepted_endpoints,1112
-scu,exceptions,14
-scu,hold_slack_ns,-0.006697
-scu,max_delays_ns,1
+scu,excepted_endpoints,1147
+scu,exceptions,17
+scu,hold_slack_ns,-0.005433
+scu,max_delays_ns,1.65
 scu,period_ns,1
-scu,power_mw,116.426
-scu,setup_slack_ns,-0.015309
-scu,synth_cells,38614
-scu,timed_endpoints,40862
-scu,wire_length_um,620313
+scu,power_mw,116.504
+scu,setup_slack_ns,-0.105474
+scu,synth_cells,38997
+scu,timed_endpoints,40866
+scu,wire_length_um,636734
 scu_tile,bench_challenge_cycles,38
 scu_tile,bench_instance_cycles,2186
 scu_tile,cell_area_um2,3871.98

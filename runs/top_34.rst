@@ -112,6 +112,17 @@ drives 5 leaf buffers spread 120 um, and on global-route parasitics its
 wire adds 208 ps at FF (245.6 ps at SS); run 33's tree has the same net and
 sinks.
 
+Found afterwards, in scratch sessions on run 34b's clock tree database
+(runs/top_35.rst, section 2): the cells on which the global route stage's
+hold repair stopped were not hold buffers but buffers of the slew repair
+just before it (wire* and load_slew* cells): of its 198 buffers, 94 stood
+in the sponge's fence, which they do not belong to, and 11 on an SRAM, and
+the hold repair's own legalization keeps cells out of fences and moves
+each within about 27 um. The clock tree stage's loss of setup came from
+four buffers of the sponge's absorb_header path that its legalization
+moved 49 to 55 um out of the sponge's fence to the strip. The statements
+above that the hold buffers found no room are therefore wrong.
+
 5 Timing views without the port driver
 ======================================
 

@@ -80,6 +80,16 @@ set_input_delay  {*}$fabric_outside -min 0            -add_delay [get_ports scan
 # register that it reaches depends on when it arrives.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# A reset also reaches the handshake outputs of its domain through one gate.
+# While the chains shift, only scan_out carries data and the functional
+# outputs are not sampled (integration notes, section 5), and no scan
+# output depends on a reset. These port-to-port paths therefore carry no
+# bound in this mode; functional mode bounds them (650 and 1,000 ps). A
+# bound here would count the outputs' shift budget of 3,000 ps against the
+# 1,000 ps that the specification allows a set_max_delay, which no path
+# can meet (run 35's first sign-off: -2.13 ns).
+set_false_path -from [get_ports fabric_rst_n] -to [get_ports {hreadyout hresp irq}]
+set_false_path -from [get_ports core_rst_n] -to [get_ports {din_ready dout_valid}]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

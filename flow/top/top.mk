@@ -23,7 +23,9 @@ TOP_ENV      := $(call top_env,$(TOP_THREADS))
 TOP_OPENROAD := $(call top_openroad,$(TOP_THREADS))
 TOP_COMMON   := flow/common/kit.tcl flow/common/load.tcl flow/top/design.tcl flow/top/settings.tcl \
                 flow/top/hooks.tcl $(TOP_MACROS)
-TOP_SDC      := flow/top/scu_func.sdc flow/top/scu_shift.sdc
+# The stages read the functional constraints alone; the shift mode's are
+# read by sign-off and the own checks, so an edit of them rebuilds no stage.
+TOP_SDC      := flow/top/scu_func.sdc
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-report top-image top-early top-check-reports
 top-synth:     $(TOP_OUT)/synth.v

@@ -17,14 +17,20 @@ set_assigned_delay -net -from [leaf_pins u_tile_r0c1/sum_o_valid output] \
   -to [leaf_pins u_tile_r0c0/sum_i_valid input] 900
 
 # core_clk reaches tile r1c3 200 ps later than it does now. The wire delays
-# are read from a timed design, and the assigned delay replaces them.
-set driver [leaf_pins core_clk output]
+# are read from a timed design, and the assigned delay replaces them. The
+# tile's clock pin hangs on a leaf of its own clock trunk, whose driver is
+# found from the net outside the tile.
+set tile_clock_net [get_nets -of_objects [get_pins u_tile_r1c3/core_clk]]
+set driver [leaf_pins [get_full_name $tile_clock_net] output]
 if {![llength $driver]} {
-  set driver [get_ports core_clk]
+  error "no driver on [get_full_name $tile_clock_net], the net of u_tile_r1c3/core_clk"
 }
 worst_slack -max
 foreach load [leaf_pins u_tile_r1c3/core_clk input] {
   set wire [get_timing_edges -from $driver -to $load]
+  if {$wire eq ""} {
+    error "no wire from [get_full_name $driver] to [get_full_name $load]"
+  }
   foreach edge {rise fall} {
     foreach side {min max} {
       set_assigned_delay -net -$edge -$side -from $driver -to $load \

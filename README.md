@@ -9,24 +9,23 @@ identical fold-lane tiles (`scu_tile`) and a top (`scu`) with eight
 
 ![Routed tile, run tile 10, wires M2 to M6](runs/scu_tile_route.png)
 
-![Routed top, run 31, from its GDS](runs/scu_route.png)
+![Routed top, run 35, from its GDS](runs/scu_route.png)
 
 The design is **not signed off**. The tile is routed and signed off
 (`SIGNOFF PASS scu_tile`, run tile 10, runs/tile_10.rst: setup +19.6 ps at
 SS, hold +12.5 ps at FF); run tile 11 rebuilt it from an empty build folder
-with the same figures. From commit 8835885 on, the raw resets gate the
-handshake outputs and the slave refuses a START at once after core_rst_n
-falls (Interface 6.1). The top with that RTL has no routed layout yet: run
-34 (runs/top_34.rst) stopped at global routing, where the hold repair
-found no room to place the sequencer's hold buffers. The
-latest routed top, run 31 (runs/top_31.rst, on run tile 8), is of the RTL
-before the mend and is not clean: its partial sign-off reads setup -437.8
-ps at SS, hold -5.4 ps at FF, 2 LVS shorts at the router's 3 violations,
-and slew, port skew and clock slew misses. Run 30 (runs/top_30.rst), the
-last whole `signoff run` of the top, read setup -15.3 ps at SS. Run 33
-(runs/top_33.rst) is the same RTL built by make with the current flow up
-to its ECO stage's edits; its routed result was lost with its build
-folder. The misses and the own checks are listed in Status.
+with the same figures, and run tile 12 signed the same tile off again.
+From commit 8835885 on, the raw resets gate the handshake outputs and the
+slave refuses a START at once after core_rst_n falls (Interface 6.1). The
+routed top with that RTL is run 35 (runs/top_35.rst, flow of commit
+4fbd8d5, on run tile 11's tile). Its whole `signoff run` ends SIGNOFF
+OPEN: setup -105.5 ps at SS (132 endpoints), hold -5.4 ps at FF (2 scan
+inputs), slew on 120 to 175 pins, port skew 81.4 ps at SS against 50,
+clock slew 93.7 ps at TT on one pin, and one router violation; drc, LVS,
+IR drop, power and the gate-level simulations pass, and the equivalence
+and RTL checks stay open on the tiles' scan inputs (a 'tool:' row) and
+one undecided register. Each miss has its row in signoff/pending; the
+misses and the own checks are listed in Status.
 
 ## Targets and results
 
@@ -39,14 +38,14 @@ latest measured figure, with the run that measured it.
 | Hold, tile, routed, FF | >= 0 | +12.5 ps (run tile 8: +12.6 ps) | runs/tile_10.rst, 6b4155c |
 | core_clk, top, after the tree, SS | 1,000 ps | +13.5 ps, hold +8.1 ps at FF, placement parasitics | runs/top_clock.rst run 22, 9b71921 |
 | core_clk, top, global route, SS | 1,000 ps | -24.1 ps, hold +6.2 ps at FF (run 26: +11.8 ps, hold +7.8 ps) | runs/top_27.rst run 27, 80ce803 |
-| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -437.8 ps (937 endpoints) in partial sign-off of run 31; -15.3 ps (5 endpoints) in the whole sign-off of run 30 | runs/top_31.rst, e847e7c; runs/top_30.rst, 786d34c |
-| Hold, top, routed, FF | >= 0 | -5.4 ps at FF in partial sign-off of run 31 (tile r0c0 into end_sums), flat timing -11.7 ps at FF; run 30: met at FF, -6.7 ps at SS | runs/top_31.rst, e847e7c |
-| core_clk skew across the levels | within 100 ps, routed | 199.4 ps at SS, 170.2 ps at TT, 151.8 ps at FF on run 31 (make check-skew); one neighbour hop at 36.2 ps at SS against 30 ps, every hop within 30 ps with run tile 9's tile (estimate, run 31's top) | runs/top_31.rst, runs/tile_9.rst |
-| Top DRC | no class beyond a stock block's | sign-off drc on run 30: none beyond a stock block's on 200 windows; run 31: 3 router violations, LVS 2 shorts at them, drc not run | runs/top_30.rst, runs/top_31.rst |
+| core_clk, top, routed, SS | 1,000 ps, setup slack >= 0 | -105.5 ps (132 endpoints) in the whole sign-off of run 35; run 30: -15.3 ps (5 endpoints) | runs/top_35.rst, 4fbd8d5; runs/top_30.rst, 786d34c |
+| Hold, top, routed, FF | >= 0 | -5.4 ps at FF in the whole sign-off of run 35 (2 scan inputs in the result FIFO); flat timing -8.0 ps at FF, -21.9 ps at SS (a din_data port register) | runs/top_35.rst, 4fbd8d5 |
+| core_clk skew across the levels | within 100 ps, routed | 184.6 ps at SS, 161.0 ps at TT, 146.9 ps at FF on run 35 (check-skew); every neighbour hop within 30 ps (13.5 ps at most at SS) | runs/top_35.rst |
+| Top DRC | no class beyond a stock block's | sign-off drc on run 35: none beyond a stock block's on 200 windows; LVS passes; 1 router violation (M4 spacing at the pocket's edge) | runs/top_35.rst |
 | 12-variable instance | <= 2,400 cycles | 2,186 cycles | bench test=workload, 2603b0d |
 | Challenge loop | <= 40 cycles | 38 cycles | bench, every run, 2603b0d |
 | Tile size (synthesis) | about 27,000 cells, at most 54,000 | 26,265 cells | runs/tile_6.rst |
-| Top size (synthesis) | about 18,000 cells, at most 36,000 | 38,640 cells, over the planned ceiling | runs/top.rst run 10 |
+| Top size (synthesis) | about 18,000 cells, at most 36,000 | 38,997 cells in sign-off's count of run 35, over the planned ceiling | runs/top_35.rst |
 | Coverage, both levels | 90% lines and branches | 100% and 100% | signoff --only coverage, 9d8f374 |
 | Tile mutants | 85% all, 70% control | 100%, 90% | runs/tile_6.rst, and 30 of 30, 18 of 20 in run tile 8 |
 | Top mutants | 85% all, 70% control | 93.3%, 70% | make ci in a clean clone, 8835885; survivors in runs/mutants_top.rst |
@@ -55,7 +54,7 @@ latest measured figure, with the run that measured it.
 | Tile clock skew, routed | within 100 ps across the levels | 47.1 ps in the tile; across the levels not measured | runs/tile_6.rst |
 | Tile IR drop | 0.8% (the tile's share of 3%) | 0.16% | runs/tile_6.rst |
 | Tile DRC, LVS | no class beyond a stock block's | 0 markers, LVS clean | runs/tile_10.rst |
-| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, make check-pins-top on run 30 |
+| Pin alignment across channels | zero offset | 323 tile pin pairs at 0; 1,548 pin pairs across 10 channels of the routed top at 0 | make check-floorplan, check-pins-top on run 35 |
 
 ## Using the repository
 
@@ -298,23 +297,47 @@ Open:
   from an empty build folder on run tile 11. Its placement now sets the
   fabric reset's port gates at their pins, so that their 100 ps inside the
   macro is met (+5.5 ps at placement; -37.3 ps before). Its clock tree
-  stage repaired setup to +10.1 ps, but the hold repair and legalization
-  after it left -116.6 ps at SS, and the global route stage stopped in
-  its hold repair, which found no room for its buffers (DPL-0036, 444
-  cells), with hold
-  -81.2 ps at FF on the tiles' sums into the sequencer. Run 33's flow and
-  RTL rebuilt on the same machine repeat run 33 exactly, so the change of
-  outcome follows the 13-cell change of the netlist. The top's Liberty
-  views are now written without the port driver (compared on the placed
-  top in runs/top_34.rst); the routed top's views are not written yet.
+  stage repaired setup to +10.1 ps, but the legalization after its hold
+  repair moved four setup repair buffers 49 to 55 um out of the sponge's
+  fence and left -116.6 ps at SS, and the global route stage stopped in
+  its hold repair (DPL-0036, 444 cells), whose own legalization could not
+  place the slew repair's buffers that stood in the sponge's fence and on
+  an SRAM (both traced in runs/top_35.rst).
+- Run 35 (runs/top_35.rst) is run 34's netlist through the flow of commit
+  4fbd8d5: repair buffers that stand in a fence join it from the clock
+  tree on, and the global route stage legalizes them by the top's own
+  steps before its hold repair. Clock tree: setup -71.6 ps at SS (TNS
+  -96.3 ps; run 34: -116.6 ps, TNS -65,343.5 ps); global route: no
+  overflow, setup -76.7 ps, hold +4.7 ps at FF; the ECO stage's edits read
+  -7.6 ps and +10.0 ps on its own parasitics, and its router ended with 1
+  violation. On the final extraction setup is -105.5 ps at SS: the ECO
+  stage's legalization had moved slew repair buffers 25 to 28 um, and the
+  nets to them routed long (a NOR2x1 in the sequencer drives 35.2 fF into
+  the sponge's absorb data); the same buffers carry the slew misses. Its
+  whole `signoff run --record` ends SIGNOFF OPEN as given at the head of
+  this file, and runs/signoff.csv holds its figures. The top's Liberty
+  views are written without the port driver; run 35's record compares
+  din_valid's and core_clk's tables with and without it on the routed
+  top. The shift mode's constraints bounded each reset's path to the
+  handshake outputs at 1 ns less the outputs' 3 ns shift budget, which no
+  path can meet (-2.13 ns in the first sign-off of run 35), and a bound
+  longer than 1 ns breaks the specification's limit on set_max_delay
+  (tried in the second); in shift mode those port-to-port paths are now
+  false paths, since the functional outputs are not sampled while the
+  chains shift (integration notes, section 5).
 - Top control mutants stand at 70% against 70% on the draw of the reset
   mend's RTL (runs/mutants_top.rst).
-- The top's synthesized netlist has 38,640 cells, over the 36,000 that the
+- The top's synthesized netlist has 38,997 cells (sign-off's count on run
+  35), over the 36,000 that the
   specification sets as its ceiling, but within sign-off's size bar.
-- The own checks and simulations failed on their bad inputs on placed and
-  synthesized netlists. `make signoff` has not yet run whole from a clean
-  checkout; run tile 10 and run 33 are its stages as make builds them, up
-  to the top's ECO stage.
+- The own checks and simulations failed on their bad inputs; on run 35
+  the top floorplan and pin checks, physical checks, four-state and scan
+  simulations pass, flat timing and core_clk skew fail (rows in
+  signoff/pending), and the flat-timing fault case was mended to find
+  tile r1c3's clock driver on the trunk (runs/top_35.rst). `make signoff`
+  has not yet run whole from a clean checkout; run tile 11 and run 35 are
+  its stages as make builds them, and their sign-off and own checks were
+  run one by one.
 - Any change to a stage script or to a level's settings rebuilds that level
   from its first stage that reads the file, and the settings are read by
   every stage from the floorplan on, so a settings change costs a rebuild
