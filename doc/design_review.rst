@@ -86,7 +86,8 @@ target.
      - The fabric side holds its copy of the core reset until a
        core-out-of-reset level has crossed back, and answers START with ERROR
        meanwhile. The copy is set by the raw core_rst_n, so a START sampled
-       at the first or second fabric edge after the fall is refused too.
+       at a fabric_clk edge 1.0 ns or more after the fall is refused too
+       (Interface 6.1).
      - ``test=core_reset`` (accesses in the cycle before and the first cycle
        after the release), ``test=reset_ports`` (START at the first and
        second fabric edge after the fall)

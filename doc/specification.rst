@@ -166,10 +166,12 @@ core reset reaches the tiles through one register stage at the top and one
 in each tile. The raw resets also gate the handshake outputs of their
 domains, and the raw core reset reaches the slave's one register that
 refuses a START (data_refuse), so that a fall is answered at the ports
-without waiting for the synchronizers. That register alone samples the raw
-level, so a fall close to its edge gives a whole OKAY or a whole refusal. The minimum reset length, 16 core_clk cycles and 4 fabric_clk
-cycles, covers the two-flop synchronizers, both reset stages and one gated
-clock edge, with margin.
+without waiting for the synchronizers. Two slave registers sample the raw
+level: data_refuse, which alone decides the refusal, so that a fall close to
+its edge gives a whole OKAY or a whole refusal, and the read data of
+STATUS.CORE_RESET, which may then take either value. The minimum reset
+length, 16 core_clk cycles and 4 fabric_clk cycles, covers the two-flop
+synchronizers, both reset stages and one gated clock edge, with margin.
 
 4.1 Scan chains
 ---------------

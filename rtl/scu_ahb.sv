@@ -130,9 +130,11 @@ module scu_ahb (
 
   // Core reset at once
   // core_rst_n is taken unsynchronized, so that a START sampled after its fall
-  // is refused. It reaches one register only, data_refuse, which turns the
-  // data phase into the wait state of a checked write, so a late arrival gives
-  // either a whole OKAY or a whole refusal.
+  // is refused. It reaches two registers: data_refuse, which alone decides the
+  // refusal and turns the data phase into the wait state of a checked write,
+  // so a late arrival gives either a whole OKAY or a whole refusal, and the
+  // read data of STATUS.CORE_RESET (hrdata[1]), which may then take either
+  // value.
   assign core_reset_seen = core_reset | ~core_rst_n;
   assign address_refuse  = hwrite & ~address_error & ~address_check & (address_index == INDEX_CONTROL) & ~core_rst_n;
 
